@@ -1,0 +1,276 @@
+Pembroke-GBP specification
+==========================
+
+Pembroke-GBP solves a Gaussian belief propagation problem over a sliding
+window of 64 planar poses and up to 128 pose-to-pose factors. It is hardened
+as one ASAP7 macro, ``gbp_top``, clocked at 1.0 GHz. Eight copies of one
+message tile, ``gbp_tile``, do the arithmetic. The top keeps factors,
+messages and beliefs in ten SRAMs, schedules the messages, feeds the tiles
+and folds their results into the beliefs.
+
+This document fixes the arithmetic, the message computation, the tile and
+the top's scheduling rule. Ports, stream records, registers and resets are in
+the interface document (``doc/interface.rst``). The Python reference model
+in ``model/`` implements every rule given here, bit for bit.
+
+Number format and rounding
+--------------------------
+
+Every value is IEEE 754 binary32. We use these rules everywhere:
+
+* Rounding is to nearest, ties to even, exactly once per operation.
+* A subnormal input is read as a zero of the same sign.
+* A result is first rounded to 24 significant bits with an unbounded
+  exponent. If its magnitude is then below 2^-126 it is replaced by a zero of
+  the same sign. If its magnitude is 2^128 or more it becomes an infinity of
+  the same sign. Tininess is therefore detected after rounding.
+* Every NaN result is the canonical quiet NaN ``0x7FC00000``. A NaN input
+  always gives the canonical NaN, whatever its payload and sign.
+
+Constants used below: ``ONE = 0x3F800000``, ``MINUS_ONE = 0xBF800000``,
+``MINUS_ZERO = 0x80000000``.
+
+Fused multiply-subtract
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``FMS(a, b, c) = round(c - a*b)``, computed as the IEEE 754
+``fusedMultiplyAdd(-a, b, c)`` under the rules above. In detail:
+
+* Any NaN input, ``0 * inf``, or an infinite product meeting an infinite
+  ``c`` of the opposite effective sign gives the canonical NaN.
+* An infinite product or an infinite ``c`` otherwise gives that infinity.
+* When the exact result is zero, its sign is the sign shared by ``c`` and
+  ``-a*b`` if both are zeros of the same sign, and ``+0`` otherwise. So an
+  exact cancellation of non-zero terms gives ``+0``.
+
+Three derived forms are used, and each is one FMS with one rounding:
+
+========== ============================ =================================
+operation  FMS operands                  result
+========== ============================ =================================
+subtract   ``FMS(y, ONE, x)``            ``round(x - y)``
+add        ``FMS(y, MINUS_ONE, x)``      ``round(x + y)``
+product    ``FMS(x, -y, MINUS_ZERO)``    ``round(x * y)``
+========== ============================ =================================
+
+``-y`` is ``y`` with bit 31 inverted. A product must not use ``c = +0``,
+because ``+0 - x*y`` is the negated product. With ``c = -0`` the result is
+``+0`` for a positive zero product and ``-0`` for a negative zero product,
+exactly as IEEE 754 multiplication gives.
+
+Reciprocal
+~~~~~~~~~~
+
+``RCP(x) = round(1 / x)``, correctly rounded. ``RCP(+-0) = +-inf`` (a
+subnormal ``x`` counts as zero), ``RCP(+-inf) = +-0``, and a NaN gives the
+canonical NaN. A result below 2^-126 after rounding is flushed to a signed
+zero, which happens for ``|x| > 2^126``. No exception flags are kept.
+
+Pivots
+~~~~~~
+
+A pivot is not checked. A zero pivot gives an infinite reciprocal, and the
+multipliers and updates then carry infinities and NaNs into the message and
+the destination belief. A negative pivot is used as it is. A pose record
+(interface document, factor stream) is the way to clear a belief that holds a
+NaN.
+
+Gaussians and factors
+---------------------
+
+A Gaussian is held in information form as 9 values, always in this order,
+which is called Gaussian order:
+
+===== ====== ====== ====== ====== ====== ====== ====== ====== ======
+index 0      1      2      3      4      5      6      7      8
+===== ====== ====== ====== ====== ====== ====== ====== ====== ======
+value eta0   eta1   eta2   L00    L01    L02    L11    L12    L22
+===== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+``eta`` is the information vector and ``L`` the upper triangle of the
+symmetric precision matrix. Beliefs and messages use Gaussian order.
+
+A factor joins a first pose ``a`` and a second pose ``b``. It holds 27
+values, in factor order: the information vector ``F_eta[0..5]`` followed by
+the upper triangle of the 6x6 precision ``F[i][j]``, ``i <= j``, row by row
+(``F[0][0], F[0][1], ... F[0][5], F[1][1], ... F[5][5]``). Variables 0 to 2
+belong to pose ``a`` and 3 to 5 to pose ``b``.
+
+The message computation
+-----------------------
+
+A directed message from factor ``f`` to its destination pose ``d`` has a
+source pose ``s``, the other pose of ``f``. Its inputs are the source belief
+``B_s``, the stored message ``M_fs`` (``f`` to ``s``), the factor, and the
+stored message ``M_fd`` (``f`` to ``d``), which the new message replaces.
+Its outputs are the new message ``N`` and the change ``D = N - M_fd``.
+
+Joint system
+~~~~~~~~~~~~
+
+The working system ``J`` (6x6 upper triangle) and ``J_eta`` (6 values) are
+the factor permuted so that the source pose comes first. With the direction
+bit ``dir = 0`` the source is the first pose and ``J = F``. With ``dir = 1``
+the source is the second pose, and ``J[i][j] = F[p(i)][p(j)]`` and
+``J_eta[i] = F_eta[p(i)]`` with ``p(i) = (i + 3) mod 6``; where
+``p(i) > p(j)`` the entry ``F[p(j)][p(i)]`` is read. The permutation is a
+selection of stored values and involves no arithmetic.
+
+Operations
+~~~~~~~~~~
+
+The message takes 82 FMS operations and 3 reciprocals, listed here by
+group. Within a group the operations are independent of each other. The
+operand roles given are the ones that the model and the RTL use. Since
+``a*b`` is exact before the single rounding, swapping ``a`` and ``b`` would
+not change any result.
+
+1. Incoming message, 9 operations. For each Gaussian index ``i``,
+   ``T[i] = FMS(M_fs[i], ONE, B_s[i])``.
+2. Source block, 9 operations. ``J_eta[i] = FMS(T[i], MINUS_ONE, J_eta[i])``
+   for ``i = 0..2``, and ``J[i][j] = FMS(T[g(i,j)], MINUS_ONE, J[i][j])`` for
+   the six source entries ``i <= j < 3``, where ``g(i,j)`` is the Gaussian
+   index of ``Lij``.
+3. Pivot steps ``k = 0, 1, 2``, in order. Each step reads the values that
+   the earlier steps wrote.
+
+   a. Reciprocal: ``r_k = RCP(J[k][k])``.
+   b. Multipliers, ``5 - k`` operations: ``l_m = FMS(J[k][m], -r_k,
+      MINUS_ZERO)`` for ``m = k+1..5``, a product ``J[k][m] * r_k``.
+   c. Matrix updates: ``J[m][n] = FMS(l_m, J[k][n], J[m][n])`` for every
+      ``k < m <= n <= 5``. That is 15, 10 and 6 operations.
+   d. Vector updates: ``J_eta[m] = FMS(l_m, J_eta[k], J_eta[m])`` for
+      ``m = k+1..5``.
+
+4. New message. ``N`` is, in Gaussian order, ``J_eta[3], J_eta[4],
+   J_eta[5], J[3][3], J[3][4], J[3][5], J[4][4], J[4][5], J[5][5]``.
+5. Change, 9 operations: ``D[i] = FMS(M_fd[i], ONE, N[i])``.
+
+The count is 9 + 9 + (5 + 15 + 5) + (4 + 10 + 4) + (3 + 6 + 3) + 9 = 82 FMS
+operations. The longest dependent chain is incoming message, source pivot,
+then three times reciprocal, multiplier and next pivot update, and finally
+the change.
+
+Worked case
+~~~~~~~~~~~
+
+A two-variable case shows the product sign. With precision
+``[[2, -1], [-1, 2]]`` and information ``[1, 0]``, eliminating variable 0
+gives ``r = 0.5``, ``l_1 = -0.5``, precision ``2 - (-0.5)(-1) = 1.5`` and
+information ``0 - (-0.5)(1) = +0.5``. A product formed with ``c = +0`` would
+give ``l_1 = +0.5`` and the wrong results 2.5 and -0.5. The model's unit
+tests and the tile bench's directed case hold this case.
+
+Belief fold
+~~~~~~~~~~~
+
+The destination belief takes the change, value by value:
+``B_d[i] = FMS(D[i], MINUS_ONE, B_d[i])``. Folds into one belief are applied
+in the order in which their messages were issued.
+
+Tile
+----
+
+The tile has one pivot-reciprocal boundary cell and ``CELLS_PER_ROW`` (N = 2)
+fused multiply-subtract cells around a banked register file. A fixed modulo
+schedule of 48 slots issues every operation of a message, so each tile takes
+a new message every 48 cycles and every message has the same latency. The
+schedule table is generated by ``model/schedule.py`` and committed as RTL.
+
+* FMS cell: ``FMS_STAGES = 4`` cycles from operand selection to a result that
+  the next operation can select.
+* Boundary cell: ``RCP_STAGES`` cycles (at most 10) on the same definition.
+* Every cell result is bypassed to every operand input in the cycle in which
+  it leaves the last stage, and is written to the register file at the end of
+  that cycle.
+* Arithmetic stage registers are named ``<unit>_s<k>_*`` (``fms_s1_*``,
+  ``rcp_s3_*``).
+
+Top
+---
+
+Stores
+~~~~~~
+
+Every store row is 512 bits, written whole, since the macros have no write
+mask. Bank ``k`` of a store holds bits ``[W(k+1)-1:Wk]`` of its rows, for a
+bank width ``W``.
+
+========= =============== ========= ==================================================
+store     macros          rows      row contents
+========= =============== ========= ==================================================
+factors   4 x 256x128     2 each    row ``2f``: factor values 0 to 15. Row ``2f+1``:
+                                    values 16 to 26 in [351:0], header in [383:352]
+messages  4 x 256x128     256       row ``e``: one message in [287:0]
+beliefs   2 x 64x256      64        row ``p``: belief of pose ``p`` in [287:0]
+========= =============== ========= ==================================================
+
+Bits above the stated fields are written as zero. The factor header holds
+``pose_a`` in [5:0], ``pose_b`` in [11:6] and the valid bit in [12].
+
+Command phases
+~~~~~~~~~~~~~~
+
+Records, sweeps and dumps never overlap. Only one record is applied at a
+time. A command waits for a record in progress, and no new record starts
+while a command is waiting or running. The interface document gives the
+exact acceptance rules.
+
+Sweeps and the scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sweep issues every directed message of every valid factor once. Message
+row ``2f`` is the message from factor ``f`` to its first pose ``a`` (source
+``b``, ``dir = 1``), and row ``2f + 1`` is the message to its second pose
+``b`` (source ``a``, ``dir = 0``).
+
+The edge order of one sweep is: rows ``2f`` for ``f = 0..127``, then rows
+``2f + 1`` for ``f = 0..127``, skipping factors that are not valid. A start
+command with a sweep count ``S`` forms the sequence of S copies of this
+order. The valid bits and poses are those in the factor store when the
+command begins, since no record can change them during a command.
+
+Messages are issued in slots of ``SLOT_CYCLES = 6`` core cycles. Slot ``n``
+of a command serves tile ``n mod 8`` (plus a fixed offset). In every slot the
+scheduler does the following, in this order:
+
+1. Release: every message issued in slot ``m`` with ``n - m >=
+   INFLIGHT_SLOTS`` leaves the in-flight set.
+2. Window: the window is the first ``min(SCHED_WINDOW, remaining)`` edges of
+   the sequence that have not been issued.
+3. Selection: the first edge of the window, in sequence order, that is
+   eligible is issued in slot ``n``. An edge is eligible when no in-flight
+   message has its source pose as destination, and no in-flight message
+   belongs to its factor.
+4. When no edge is eligible, slot ``n`` stays idle.
+
+The command ends when every edge has been issued and the last message's
+belief and message writes are done. Because the tile latency is fixed,
+messages complete in issue order, and the result equals a serial execution
+of the messages in issue order. Several messages with one destination may be
+in flight together, and their folds are applied in issue order.
+``INFLIGHT_SLOTS`` covers the time from a message's first store read to its
+last belief write, so no belief is read while a write to it is pending.
+
+The performance counter records, for each sweep after the first, the number
+of core cycles between the first issue of the previous sweep and the first
+issue of this one. ``SWEEP_CYCLES`` holds the largest such interval of the
+last start command. A full window of 128 factors takes 256 slots, or 1,536
+cycles, when no slot is idle.
+
+Parameters
+----------
+
+All are in ``rtl/gbp_pkg.sv`` and read by the model from there.
+
+=================== ===== =============================================
+name                value meaning
+=================== ===== =============================================
+``CELLS_PER_ROW``   2     FMS cells in the tile's row
+``FMS_STAGES``      4     FMS latency, operand select to usable result
+``RCP_STAGES``      10    reciprocal latency, same definition (maximum)
+``TILE_INTERVAL``   48    cycles between messages into one tile
+``SLOT_CYCLES``     6     cycles per scheduler slot
+``SCHED_WINDOW``    16    lookahead window of the scheduler, in edges
+``INFLIGHT_SLOTS``  20    slots from issue to release of a message
+=================== ===== =============================================
