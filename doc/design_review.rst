@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second reading of the plan and the
+requirements added the cases R2-1 to R2-4. Every fix below is in the
+specification or the interface document, and each case has the test or run
+that covers it. A case marked open has no passing test yet, and stands in
+``signoff/pending`` or ``tb/pending`` until it has.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - A product made as ``c - a*b`` with ``c = +0`` is negated. With
+       precision [[2, -1], [-1, 2]] and information [1, 0], eliminating
+       variable 0 gives 2.5 and -0.5 instead of 1.5 and +0.5.
+     - A product inverts the sign of ``b`` and uses ``c = -0``. The
+       specification states every signed-zero result.
+     - Model unit tests of the product and the 2x2 case, and the tile bench's
+       directed run.
+   * - DR-2
+     - A prior record taken during a dump reaches the dumped belief or not
+       depending on backpressure. A sweep started during a record's fold
+       reads a stale source belief.
+     - Records, sweeps and dumps never overlap. A command waits for an open
+       record, and no record starts while a command waits or runs.
+     - Top bench: records sent during a dump under backpressure, and a start
+       during a record.
+   * - DR-3
+     - A core reset 1 ns after a read is acknowledged clears the data while
+       the acknowledge is still in the synchroniser, so the port returns 0.
+     - The handshake state on both sides belongs to the register port's
+       reset. A core reset only holds off new accesses.
+     - Top bench: ``rst_core_n`` asserted in each core cycle of a read
+       handshake.
+   * - DR-4
+     - ``rst_reg_n`` clears the request flop after the core has started a
+       sweep, and a master still holding ``reg_req`` starts it again.
+     - The master lowers ``reg_req`` in reset, the handshake resets with the
+       port, and a start while busy is ignored.
+     - Top bench: ``rst_reg_n`` asserted in each register cycle of a write
+       handshake, then an access in the first cycle after release.
+   * - DR-5
+     - After a core reset in mid-record the next beats are counted from the
+       wrong place, and a cut dump followed by a full one reaches the sink as
+       one long dump.
+     - Every factor beat carries its beat number, and the record unit drops
+       beats until a beat 0. Every belief beat carries its pose and beat.
+     - Top bench: core reset in mid-record and in mid-dump.
+   * - DR-6
+     - A pose on 17 factors, locked for about 90 cycles per inbound message,
+       cannot meet 1,536 cycles per sweep under any scheduler.
+     - A message waits only if its source is an in-flight destination or its
+       factor has a message in flight. Folds into one belief are applied in
+       issue order, with forwarding in the adder.
+     - The model's sweep time on the workload and on a 20-factor pose, the
+       Murphi pipeline model, and ``FIGURE sweep_cycles`` in the top bench.
+   * - DR-7
+     - A core reset in mid-sweep stops every enable of the in-flight table's
+       clock gate, so the table keeps stale entries and the next sweep
+       deadlocks.
+     - The clock-gate wrapper opens while its registers are in reset.
+     - The four-state reset simulation with every gate closed, and a top
+       bench run that resets mid-sweep and then runs a full sweep.
+   * - DR-8
+     - With a register-file cycle on each of the 12 dependent hops, the best
+       48-slot table at F = 5 and R = 10 needs at least 97 cycles.
+     - Every result is bypassed to every operand input. F is at most 4.
+     - The schedule generator's latency report and ``FIGURE
+       latency_cycles`` in the tile bench.
+   * - R2-1
+     - Pose row ``p`` holds prior 2 and message 5. A pose record sets it to
+       1, then a factor record folds the old 5 out and leaves -4. A NaN in
+       that message also survives the pose record.
+     - A pose record first sets to +0 the stored message to ``p`` of every
+       valid factor on ``p``, then sets the belief.
+     - Top bench: a pose record on a pose with attached factors, followed by
+       a factor record that replaces one of them.
+   * - R2-2
+     - Beat 0 of a factor record is taken, then a start is accepted. With
+       ``fac_ready`` low from the command's acceptance, beats 1 to 3 never
+       enter, the record never ends, and the start never begins.
+     - The remaining beats of an open record are still accepted. A waiting
+       command blocks only the next record's beat 0.
+     - Top bench: a command written during an open factor record.
+   * - R2-3
+     - The top's IR analysis loads only the SRAMs (24 mW) and the top's
+       cells, while the tiles hold most of the cells and draw their current
+       through the top's mesh.
+     - The top's drop is computed with every tile's own power from its
+       workload run at the tile's supply pins, and the mesh is sized for it.
+     - The top's IR run. Not built yet.
+   * - R2-4
+     - A write waits while the core initialises. ``rst_reg_n`` is asserted,
+       the master lowers ``reg_req`` and changes address and data, and the
+       core still sees the request for a few cycles and writes the changed
+       values.
+     - The request's fields are captured in the register clock domain with
+       the request and held, through the reset too, until the core side's
+       handshake state is clear.
+     - Top bench: ``rst_reg_n`` during a write that waits on initialisation.
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-9
+     - The latency formula left out the change's F.
+     - The budget is 13 + 9F + 3R cycles.
+     - The figures of DR-8.
+   * - DR-10
+     - Consecutive chain records both fold belief ``i+1``, and the second
+       read comes before the first write.
+     - One record at a time, with ``fac_ready`` low until its last store
+       write.
+     - Top bench: back-to-back chain records.
+   * - DR-11
+     - Slots lost between sweeps belong to no sweep, so an issue counter can
+       read 1,536 while the run is slower.
+     - Count from first issue to first issue, and check the run's total over
+       its sweeps.
+     - The workload run.
+   * - DR-12
+     - A zero pivot leaves a NaN belief that neither a factor nor a prior
+       record can clear.
+     - A pose record sets a belief.
+     - Top bench: a zero pivot followed by a pose record.
+   * - DR-13
+     - An asynchronously asserted reset reaching synchronous-reset flops can
+       make ``fac_ready`` or ``bel_valid`` metastable.
+     - Both edges of each reset pass its synchroniser, and the minimum length
+       includes it.
+     - Top bench: resets at the minimum length from a random start state.
+   * - DR-14
+     - A held start and a waiting record are released in the same cycle.
+     - The interface document states that the record goes first.
+     - Top bench: start and beat 0 in the same cycle.
+   * - DR-15
+     - An outline sized at 58% from synthesis ends at 63 to 72% after scan,
+       the tree and repair.
+     - 58% is measured on the routed tile, and the outline is sized from the
+       post-scan area with growth allowed.
+     - The floorplan check on the routed tile. Not routed yet.
