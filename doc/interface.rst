@@ -113,6 +113,8 @@ except for the remaining beats of a record whose beat 0 it has taken.
   record. Otherwise it is dropped.
 * With no record open, every beat other than a beat 0 of kind 0 to 2 is
   accepted and dropped.
+* While a command is waiting, a beat that abandons the open record is
+  dropped and starts no record.
 
 From the last beat of a record until its last store write, ``fac_ready`` is
 low. One record is applied at a time.

@@ -252,6 +252,19 @@ in flight together, and their folds are applied in issue order.
 ``INFLIGHT_SLOTS`` covers the time from a message's first store read to its
 last belief write, so no belief is read while a write to it is pending.
 
+Belief read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The destination belief is read ahead of the change, added to it in three
+beats of three values, and written back as one row. This takes about 8
+cycles, while results of one destination can arrive 6 cycles apart. The
+adder therefore forwards its own output to a later update of the same
+belief. Whether to forward is decided when the belief is read: every update
+of that row whose write is still pending at the read supplies the operand,
+even if its write lands before the later update's beat enters the adder.
+Deciding at the adder input instead loses one update whenever a write lands
+between the read and the beat, which the pipeline model below shows.
+
 The performance counter records, for each sweep after the first, the number
 of core cycles between the first issue of the previous sweep and the first
 issue of this one. ``SWEEP_CYCLES`` holds the largest such interval of the
@@ -274,3 +287,23 @@ name                value meaning
 ``SCHED_WINDOW``    16    lookahead window of the scheduler, in edges
 ``INFLIGHT_SLOTS``  20    slots from issue to release of a message
 =================== ===== =============================================
+
+Model checking
+--------------
+
+Two Murphi models in ``formal/`` are run by ``make model``.
+
+* ``scheduler_messages.m`` holds the scheduler, the in-flight tables and the
+  result path, exchanging result and release messages slot by slot, over
+  every graph of up to three factors on three poses, two sweeps and back-to-back
+  commands. It checks that no source belief is read with a fold pending,
+  that a factor is busy exactly while one of its messages is in flight, that
+  folds land in issue order, and that a command always progresses. The
+  window is 2 edges and the in-flight time 3 slots, the smallest sizes at
+  which requests collide.
+* ``belief_pipeline.m`` holds the read-modify-write cycle by cycle, with two
+  beliefs, results at least 6 cycles apart and an adder of 4 stages. It
+  checks that every update reaches the row.
+
+Both leave out the arithmetic (a change adds one to a counter) and the store
+ports, and neither models resets.
