@@ -26,6 +26,8 @@ module gbp_fms_align (
   logic [9:0]        beyond_plus_one;
   logic signed [9:0] distance;
   logic [23:0]       significand_c;
+  logic [23:0]       significand_hidden;
+  logic [23:0]       reversed_c;
   logic [73:0]       unshifted;
   logic [4:0]        trailing_zeros;
   logic              trailing_none;
@@ -102,6 +104,7 @@ module gbp_fms_align (
   // before the shift, off the path of the distance, so ones are shifted in.
   // The shifter takes only the low distance bits, which settle first. The
   // frame and far clamps are applied in the next stage.
+  assign significand_hidden = {1'b1, fraction_c};
   assign significand_c = {~addend_zero, fraction_c & {23{~addend_zero}}};
   assign significand_term = significand_c ^ {24{subtract}};
   assign unshifted = {significand_term, {50{subtract}}};
@@ -112,10 +115,16 @@ module gbp_fms_align (
   // zeros of the addend. The test is the sign of ea + eb + ~ec + ~tz + 875,
   // which is ea + eb - ec - tz - 151, formed beside the distance. The hidden
   // one bounds the count, and a zero addend is masked at the end.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      reversed_c[bit_index] = significand_hidden[23 - bit_index];
+    end
+  end
+
   gbp_fms_lzc #(
     .WIDTH(24)
   ) u_trailing (
-    .value({<<{1'b1, fraction_c}}),
+    .value(reversed_c),
     .count(trailing_zeros),
     .zero (trailing_none)
   );

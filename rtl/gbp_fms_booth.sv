@@ -39,25 +39,30 @@ module gbp_fms_booth (
   // +1 goes into the empty low column of the next row. The sign extension is
   // folded into constant ones, which sum to 2^49 and vanish modulo 2^49. The
   // top digit is never negative because the multiplier is unsigned.
-  always_comb begin
-    partial = '0;
-    for (int i = 0; i < 13; i++) begin
+  for (genvar i = 0; i < 13; i++) begin : rows
+    logic [48:0] row;
+
+    always_comb begin
+      row = '0;
       for (int j = 0; j < 25; j++) begin
-        partial[i][2*i+j] = (one[i] & signed_multiple[i][j+1]) | (two[i] & signed_multiple[i][j]);
+        row[2*i+j] = (one[i] & signed_multiple[i][j+1]) | (two[i] & signed_multiple[i][j]);
+      end
+
+      if (i == 0) begin
+        row[25] = negative[0];
+        row[26] = negative[0];
+        row[27] = ~negative[0];
+      end else if (i < 12) begin
+        row[2*i+25] = ~negative[i];
+        row[2*i+26] = 1'b1;
+      end
+
+      if (i > 0) begin
+        row[2*i-2] = negative[i-1];
       end
     end
 
-    partial[0][25] = negative[0];
-    partial[0][26] = negative[0];
-    partial[0][27] = ~negative[0];
-    for (int i = 1; i < 12; i++) begin
-      partial[i][2*i+25] = ~negative[i];
-      partial[i][2*i+26] = 1'b1;
-    end
-
-    for (int i = 1; i < 13; i++) begin
-      partial[i][2*i-2] = negative[i-1];
-    end
+    assign partial[i] = row;
   end
 
 endmodule

@@ -10,22 +10,23 @@ module gbp_fms_lzc #(
 
   localparam int PADDED = 1 << COUNT_BITS;
 
-  logic [COUNT_BITS:0][PADDED-1:0]                 found;
-  logic [COUNT_BITS:0][PADDED-1:0][COUNT_BITS-1:0] partial_count;
+  wire [COUNT_BITS:0][PADDED-1:0]                 found;
+  wire [COUNT_BITS:0][PADDED-1:0][COUNT_BITS-1:0] partial_count;
+
+  assign found[0] = {value, {(PADDED-WIDTH){1'b0}}};
+  assign partial_count[0] = '0;
 
   // Each node covers 2^level bits and counts the zeros above its first one.
-  always_comb begin
-    found = '0;
-    partial_count = '0;
-    found[0] = {value, {(PADDED-WIDTH){1'b0}}};
-    for (int level = 0; level < COUNT_BITS; level++) begin
-      for (int node = 0; node < (PADDED >> (level + 1)); node++) begin
-        found[level+1][node] = found[level][2*node+1] | found[level][2*node];
-        if (found[level][2*node+1]) begin
-          partial_count[level+1][node] = partial_count[level][2*node+1];
-        end else begin
-          partial_count[level+1][node] = partial_count[level][2*node] | (COUNT_BITS'(1) << level);
-        end
+  for (genvar level = 0; level < COUNT_BITS; level++) begin : tree
+    for (genvar node = 0; node < PADDED; node++) begin : nodes
+      if (node < (PADDED >> (level + 1))) begin : used
+        assign found[level+1][node] = found[level][2*node+1] | found[level][2*node];
+        assign partial_count[level+1][node] = found[level][2*node+1]
+                                            ? partial_count[level][2*node+1]
+                                            : partial_count[level][2*node] | (COUNT_BITS'(1) << level);
+      end else begin : unused
+        assign found[level+1][node] = 1'b0;
+        assign partial_count[level+1][node] = '0;
       end
     end
   end

@@ -4,8 +4,9 @@ package gbp_pkg;
   // TILE
   localparam int CELLS_PER_ROW = 2;
   localparam int FMS_STAGES = 4;
-  localparam int RCP_STAGES = 10;
+  localparam int RCP_STAGES = 5;
   localparam int TILE_INTERVAL = 48;
+  localparam int TILE_LATENCY = 63;
   localparam int TILE_SCAN_CHAINS = 16;
 
   // TOP
