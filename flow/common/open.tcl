@@ -1,0 +1,85 @@
+source flow/common/libraries.tcl
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# The slow corner is SS (0.63 V, 100 C) and the fast one FF (0.77 V, 25 C).
+define_corners slow fast
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+# The kit's FF Liberty of the RVT XOR, XNOR and half-adder cells names its
+# arcs differently from SS, which OpenSTA reports for every cell.
+suppress_message STA 1111
+foreach flavour {LVT RVT SLVT} {
+  foreach file [liberty_files $flavour SS] {
+    read_liberty -corner slow $file
+  }
+  foreach file [liberty_files $flavour FF] {
+    read_liberty -corner fast $file
+  }
+}
+foreach {corner variable} {slow MACRO_LIBS_SLOW fast MACRO_LIBS_FAST} {
+  if {[info exists ::env($variable)]} {
+    foreach file $::env($variable) {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# DESIGN
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+  foreach flavour {LVT RVT SLVT} {
+    read_lef [lef_file $flavour]
+  }
+  if {[info exists ::env(MACRO_LEFS)]} {
+    foreach file $::env(MACRO_LEFS) {
+      read_lef $file
+    }
+  }
+  read_verilog $::env(STAGE_INPUT)
+  link_design $::env(LEVEL)
+}
+
+# CELLS
+if {[info exists ::env(DONT_USE)]} {
+  set_dont_use [get_lib_cells $::env(DONT_USE)]
+}
+
+# PARASITICS
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+  set_routing_layers -signal $::env(ROUTING_LAYERS)
+}
+
+# CONSTRAINTS
+# Each get_* call in the constraints must match something, so a stale name
+# stops the flow instead of leaving a warning.
+proc read_constraints {file} {
+  set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $commands {
+    rename ::$command ::loose_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::loose_COMMAND {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "constraints: COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $file} message]
+  foreach command $commands {
+    rename ::$command {}
+    rename ::loose_$command ::$command
+  }
+  if {$status} {
+    error $message
+  }
+}
+
+if {$::env(STAGE_TIMING)} {
+  read_constraints $::env(SDC)
+  if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+    read_constraints $::env(FLOW_SDC)
+  }
+}

@@ -1,0 +1,9 @@
+TILE := LEVEL_SETTINGS=flow/tile/settings.mk BUILD=$(BUILD) THREADS=$(THREADS)
+
+.PHONY: tile-synth tile-scan tile-floorplan tile-pdn tile-gpl tile-place tile-check
+tile-synth tile-scan tile-floorplan tile-pdn tile-gpl tile-place:
+	$(MAKE) -f flow/common/stages.mk $(TILE) $(patsubst tile-%,%,$@)
+
+# Floorplan and scan targets, on the latest placed database
+tile-check: tile-gpl
+	openroad -python -exit scripts/check_floorplan.py gbp_tile $(BUILD)/gbp_tile/gpl/gpl.odb flow/tile/settings.mk

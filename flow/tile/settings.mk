@@ -1,0 +1,55 @@
+LEVEL := gbp_tile
+DESIGN_JSON := designs/gbp_tile.json
+SDC := constraints/gbp_tile_func.sdc
+FLOW_SDC := flow/tile/flow.sdc
+FLOORPLAN_SCRIPT := flow/tile/floorplan.py
+PDN_SCRIPT := flow/tile/pdn.tcl
+
+# EVERY STAGE
+COMMON_VARS := ROUTING_LAYERS
+ROUTING_LAYERS := M2-M5
+
+# SYNTHESIS
+# ABC maps for 700 ps, which leaves room for wires, OCV and uncertainty in
+# the 1 ns period. Synthesis uses LVT and RVT only, with LVT flops. DFFHQx4
+# has no scan twin, and the weak xp and x1p cells are left out throughout.
+SYNTH_VARS := SYNTH_VT SYNTH_KEEP SYNTH_ARGS SYNTH_ABC SYNTH_DONT_USE SYNTH_DELAY_PS
+SYNTH_VT := LVT RVT
+SYNTH_KEEP := gbp_fms gbp_recip
+SYNTH_ARGS := -noabc
+SYNTH_ABC := flow/common/synth.abc
+SYNTH_DELAY_PS := 700
+SYNTH_DONT_USE := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+# SCAN
+SCAN_VARS := SCAN_ENABLE SCAN_CHAINS SCAN_MAX_FLOPS SCAN_NOT_LAST
+SCAN_ENABLE := scan_en
+SCAN_CHAINS := 16
+SCAN_MAX_FLOPS := 700
+SCAN_NOT_LAST :=
+
+# FLOORPLAN
+FLOORPLAN_VARS := UTILISATION GROWTH ASPECT CORE_MARGIN_X CORE_MARGIN_Y TAP_DISTANCE PIN_LAYER SCAN_CHAINS
+UTILISATION := 58
+GROWTH := 16
+ASPECT := 0.5
+CORE_MARGIN_X := 0.864
+CORE_MARGIN_Y := 1.080
+TAP_DISTANCE := 25
+PIN_LAYER := M5
+
+# POWER GRID
+PDN_VARS :=
+
+# GLOBAL PLACEMENT
+# Repair may use SLVT on the paths that need it. Its share of the cells is
+# held to the specification's limit by scripts/check_floorplan.py.
+GPL_VARS := PLACE_DENSITY DONT_USE
+PLACE_DENSITY := 0.62
+DONT_USE := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*
+
+# PLACEMENT REPAIR
+# The setup margin stands for the clock skew and wiring still to come.
+PLACE_VARS := SETUP_MARGIN HOLD_MARGIN DONT_USE
+SETUP_MARGIN := 30
+HOLD_MARGIN := 10
