@@ -1,0 +1,57 @@
+source flow/top/open.tcl
+set_dont_use $::env(DONT_USE)
+
+# GLOBAL PLACEMENT
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
+global_connect
+estimate_parasitics -placement
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# ELECTRICAL REPAIR
+repair_design
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# LEGALISATION
+# Global placement leaves some buffers of long nets over the tiles, up to
+# half a tile's height from the nearest row.
+detailed_placement -max_displacement {80 40}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# FEEDER GROUPS
+# Each feeder group should sit in the channel between its two tiles, which
+# face each other there. Its share of cells inside that channel is reported.
+set block [ord::get_db_block]
+foreach number {0 1 2 3} {
+  set first [expr {$number / 2 * 4 + $number % 2}]
+  set south [[$block findInst u_tile$first] getBBox]
+  set north [[$block findInst u_tile[expr {$first + 2}]] getBBox]
+  set cells 0
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {![string match "u_feeder$number.*" [$inst getName]]} {
+      continue
+    }
+    incr cells
+    lassign [$inst getLocation] x y
+    if {$x >= [$south xMin] && $x < [$south xMax] && $y >= [$south yMax] && $y < [$north yMin]} {
+      incr inside
+    }
+  }
+  puts [format "place: u_feeder%d has %d of %d cells in the channel between u_tile%d and u_tile%d" \
+    $number $inside $cells $first [expr {$first + 2}]]
+}
+
+# SUPPLIES
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $::env(STAGE_DIR)/place.odb
+source flow/common/report.tcl
