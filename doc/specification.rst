@@ -277,6 +277,65 @@ issue of this one. ``SWEEP_CYCLES`` holds the largest such interval of the
 last start command. A full window of 128 factors takes 256 slots, or 1,536
 cycles, when no slot is idle.
 
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile's outline is sized from its post-scan cell area, with 16% allowed
+for the clock tree, repair and taps, at the 58% utilisation that the routed
+tile must show. At the trial netlist the post-scan area was 5,060 um2, so
+the core is 5,060 x 1.16 / 0.58 = 10,120 um2, at an aspect of 1:2 that is
+142.56 x 71.28 um, and the die is 144.29 x 73.44 um (run 002). All 839
+signal pins are on M5 along the south long edge, placed at the same fraction
+of the edge for matching operand and result bits, so that a tile mirrored
+about x faces its feeder channel with the same order. The grid has M1 and
+M2 rails and M4 and M5 straps, and the M5 straps are the tile's supply pins.
+Signals route on M2 to M5.
+
+Top
+~~~
+
+The die is 1.25:1 with the long side south. Its width is the store band, a
+5 um gap and two tile widths with a 4 um gap between them. Its height is a
+10 um south strip, four tile heights, the channels C12 and C34 of just under
+10 um, C23 of about 4 um and a 5 um north strip.
+
+* The store band holds the ten SRAMs in four columns. Each column has a
+  factor bank above a message bank. Columns are mirrored in pairs so that
+  every pair faces one logic channel of about 18 um, where the store
+  controllers sit. The two belief banks face each other at the south end,
+  next to the stream logic and the pins.
+* The tiles stand in four rows of two. Rows 1 and 3 are mirrored about x, so
+  rows 1 and 2 face each other across C12 and rows 3 and 4 across C34. The
+  feeder groups sit in the west and east halves of C12 and C34. C23 and the
+  channel between the tile columns carry repeaters and routing.
+* The south edge carries both streams, interleaved byte by byte in the
+  bridge's order from the west, then the stream control, then the register
+  port with its own control last. ``clk_core`` and ``rst_core_n`` are at the
+  middle. Scan pins are on the north edge, each tile's above its column.
+
+With the plan's first tile estimate of 126 x 63 um, this gave a die of
+367.5 x 294.0 um and a band of 104.2 um (run 003). With the tile of run 002
+the die grows to about 400 x 320 um.
+
+Clocking
+--------
+
+``clk_core`` enters at the middle of the south edge and drives one balanced
+tree for the band, the feeders and the eight tile clock pins. The top's tree
+is balanced against each tile's own insertion delay, so that feeder flops and
+tile port flops see the same arrival. The SRAM clock pins are connected to
+the register tree after the tree is built, not to a separate macro tree.
+``clk_reg`` has a small tree of its own in the south strip.
+
+Each tile port has a budget of 600 ps outside the tile and 370 ps inside it,
+of the 970 ps that remain after setup uncertainty. The outside part covers
+the feeder flop's clock-to-output, the channel wire and its repeaters for
+inputs, and the wire, the result merge and the feeder's setup for outputs.
+Minimum port delays are zero, so each level fixes its own hold.
+
 Parameters
 ----------
 
