@@ -25,73 +25,80 @@ Serious findings
        variable 0 gives 2.5 and -0.5 instead of 1.5 and +0.5.
      - A product inverts the sign of ``b`` and uses ``c = -0``. The
        specification states every signed-zero result.
-     - Model unit tests of the product and the 2x2 case, and the tile bench's
-       directed run.
+     - Model unit tests of the product and the 2x2 case, and the tile bench
+       run ``test=directed``.
    * - DR-2
      - A prior record taken during a dump reaches the dumped belief or not
        depending on backpressure. A sweep started during a record's fold
        reads a stale source belief.
      - Records, sweeps and dumps never overlap. A command waits for an open
        record, and no record starts while a command waits or runs.
-     - Top bench: records sent during a dump under backpressure, and a start
-       during a record.
+     - Top bench run ``test=scenarios`` (the ``phases`` case): records
+       offered during dumps under backpressure, and commands written while a
+       record is open.
    * - DR-3
      - A core reset 1 ns after a read is acknowledged clears the data while
        the acknowledge is still in the synchroniser, so the port returns 0.
      - The handshake state on both sides belongs to the register port's
        reset. A core reset only holds off new accesses.
-     - Top bench: ``rst_core_n`` asserted in each core cycle of a read
-       handshake.
+     - Top bench run ``test=core_reset_read``: ``rst_core_n`` asserted in
+       each of 28 core cycles of a read handshake.
    * - DR-4
      - ``rst_reg_n`` clears the request flop after the core has started a
        sweep, and a master still holding ``reg_req`` starts it again.
      - The master lowers ``reg_req`` in reset, the handshake resets with the
        port, and a start while busy is ignored.
-     - Top bench: ``rst_reg_n`` asserted in each register cycle of a write
-       handshake, then an access in the first cycle after release.
+     - Top bench run ``test=reg_reset_write``: ``rst_reg_n`` asserted in each
+       register cycle of a write handshake, then an access in the first cycle
+       after release.
    * - DR-5
      - After a core reset in mid-record the next beats are counted from the
        wrong place, and a cut dump followed by a full one reaches the sink as
        one long dump.
      - Every factor beat carries its beat number, and the record unit drops
        beats until a beat 0. Every belief beat carries its pose and beat.
-     - Top bench: core reset in mid-record and in mid-dump.
+     - Top bench run ``test=core_cuts``: core reset after 1, 2 and 3 beats of a
+       record and in mid-dump, then full ones.
    * - DR-6
      - A pose on 17 factors, locked for about 90 cycles per inbound message,
        cannot meet 1,536 cycles per sweep under any scheduler.
      - A message waits only if its source is an in-flight destination or its
        factor has a message in flight. Folds into one belief are applied in
        issue order, with forwarding in the adder.
-     - The model's sweep time on the workload and on a 20-factor pose, the
-       Murphi pipeline model, and ``FIGURE sweep_cycles`` in the top bench.
+     - The model's sweep time (1,536 cycles on the workload and on a
+       20-factor pose), the Murphi models, and ``FIGURE sweep_cycles 1536`` in
+       the top bench runs ``test=workload`` and ``test=hub20``.
    * - DR-7
      - A core reset in mid-sweep stops every enable of the in-flight table's
        clock gate, so the table keeps stale entries and the next sweep
        deadlocks.
      - The clock-gate wrapper opens while its registers are in reset.
-     - The four-state reset simulation with every gate closed, and a top
-       bench run that resets mid-sweep and then runs a full sweep.
+     - ``make check-reset`` (Icarus, every gate closed at the start), and the
+       top bench run ``test=core_cuts``, which resets mid-sweep and then runs
+       full sweeps.
    * - DR-8
      - With a register-file cycle on each of the 12 dependent hops, the best
        48-slot table at F = 5 and R = 10 needs at least 97 cycles.
      - Every result is bypassed to every operand input. F is at most 4.
-     - The schedule generator's latency report and ``FIGURE
-       latency_cycles`` in the tile bench.
+     - The schedule generator's latency report (63 cycles) and ``FIGURE
+       latency_cycles 63`` in the tile bench.
    * - R2-1
      - Pose row ``p`` holds prior 2 and message 5. A pose record sets it to
        1, then a factor record folds the old 5 out and leaves -4. A NaN in
        that message also survives the pose record.
      - A pose record first sets to +0 the stored message to ``p`` of every
        valid factor on ``p``, then sets the belief.
-     - Top bench: a pose record on a pose with attached factors, followed by
-       a factor record that replaces one of them.
+     - Top bench run ``test=scenarios`` (the ``nan_clear`` case): pose
+       records on poses with attached factors, then a factor record that
+       replaces one of them, checked against the model's dump.
    * - R2-2
      - Beat 0 of a factor record is taken, then a start is accepted. With
        ``fac_ready`` low from the command's acceptance, beats 1 to 3 never
        enter, the record never ends, and the start never begins.
      - The remaining beats of an open record are still accepted. A waiting
        command blocks only the next record's beat 0.
-     - Top bench: a command written during an open factor record.
+     - Top bench run ``test=scenarios`` (the ``phases`` case): a start written
+       while a factor record is open.
    * - R2-3
      - The top's IR analysis loads only the SRAMs (24 mW) and the top's
        cells, while the tiles hold most of the cells and draw their current
@@ -107,7 +114,9 @@ Serious findings
      - The request's fields are captured in the register clock domain with
        the request and held, through the reset too, until the core side's
        handshake state is clear.
-     - Top bench: ``rst_reg_n`` during a write that waits on initialisation.
+     - Top bench run ``test=reg_reset_write``: the master changes its fields
+       during the register-port reset, and the write takes effect once with
+       its original fields or not at all.
 
 Minor findings
 --------------
@@ -129,28 +138,31 @@ Minor findings
        read comes before the first write.
      - One record at a time, with ``fac_ready`` low until its last store
        write.
-     - Top bench: back-to-back chain records.
+     - Top bench run ``test=scenarios`` (the ``chain`` case).
    * - DR-11
      - Slots lost between sweeps belong to no sweep, so an issue counter can
        read 1,536 while the run is slower.
      - Count from first issue to first issue, and check the run's total over
        its sweeps.
-     - The workload run.
+     - Top bench run ``test=workload``: the counter against the run's total
+       cycles over its sweeps.
    * - DR-12
      - A zero pivot leaves a NaN belief that neither a factor nor a prior
        record can clear.
      - A pose record sets a belief.
-     - Top bench: a zero pivot followed by a pose record.
+     - Top bench run ``test=scenarios`` (the ``nan_clear`` case).
    * - DR-13
      - An asynchronously asserted reset reaching synchronous-reset flops can
        make ``fac_ready`` or ``bel_valid`` metastable.
      - Both edges of each reset pass its synchroniser, and the minimum length
        includes it.
-     - Top bench: resets at the minimum length from a random start state.
+     - Top bench run ``test=reset_min``: resets at the minimum length, alone
+       and together, from a random start state.
    * - DR-14
      - A held start and a waiting record are released in the same cycle.
      - The interface document states that the record goes first.
-     - Top bench: start and beat 0 in the same cycle.
+     - Top bench run ``test=race``: beat 0 offered at 15 offsets against a
+       start write.
    * - DR-15
      - An outline sized at 58% from synthesis ends at 63 to 72% after scan,
        the tree and repair.
