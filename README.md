@@ -71,7 +71,7 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: both benches (with the tile's mutants), the tile flow to global placement, early sign-off of both levels and the floorplan check |
+| `bash .ci/run` | the test command: both benches with their mutants, the tile flow to global placement, early sign-off of both levels and the floorplan check |
 | `make tile-place` | tile from RTL to detailed placement in `build/gbp_tile/` |
 | `make top-place` | top from RTL to detailed placement in `build/gbp_top/` (needs the tile's views) |
 | `make checks` | the project's own checks: reset simulation, stage balance, SLVT share |
