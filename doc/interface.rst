@@ -182,7 +182,8 @@ All are on ``clk_reg``. The master raises ``reg_req`` with ``reg_we``,
 port captures the request's fields in the register clock domain when it
 first sees ``reg_req``, and performs the access with those captured values
 even if the master changes them later. ``reg_rdata`` is stable from the rise
-of ``reg_ack`` until it falls.
+of ``reg_ack`` until it falls. After a write it keeps the data of the last
+read.
 
 Registers
 ~~~~~~~~~
@@ -190,7 +191,7 @@ Registers
 ======== ================ ===== ========= ====================================
 address  name             type  reset     description
 ======== ================ ===== ========= ====================================
-0x00     ``ID``           RO    47425031  identifies the block
+0x00     ``ID``           RO    47425031  identifies the block (hex)
 0x04     ``CTRL``         WO    0         bit 0 ``START``, bit 1 ``DUMP``
 0x08     ``SWEEPS``       RW    1         [15:0] sweeps per start command
 0x0C     ``STATUS``       RO    0         see below
@@ -223,6 +224,10 @@ requests a dump. A command is accepted when the core performs the write.
   therefore holds every record accepted before its command and, if a start
   was accepted before or with it, the result of those sweeps.
 * A start with ``SWEEPS = 0``, or with no valid factor, ends at once.
+
+The sweep count is taken from ``SWEEPS`` when the start begins, not when
+``CTRL`` is written. A command ends once its last message has left the
+in-flight set, which is ``INFLIGHT_SLOTS`` slots after its last issue.
 
 ``SWEEP_CYCLES`` is cleared when a start begins, and then holds the largest
 interval between the first issues of consecutive sweeps, in core cycles,

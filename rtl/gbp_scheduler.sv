@@ -93,7 +93,8 @@ module gbp_scheduler
   assign sweep_running = state == RUN;
   assign commit = state == RUN && phase == 3'(SLOT_CYCLES - 1);
 
-  // Header reads avoid phases 2 and 3, where the sequencer reads the factor store.
+  // A header read is requested outside phases 1 and 2, so that it reaches the
+  // factor store outside phases 2 and 3, where the sequencer reads it.
   assign header_slot = phase != 3'd1 && phase != 3'd2;
 
   // EDGE SEQUENCE
