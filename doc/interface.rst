@@ -227,7 +227,7 @@ requests a dump. A command is accepted when the core performs the write.
 
 The sweep count is taken from ``SWEEPS`` when the start begins, not when
 ``CTRL`` is written. A command ends once its last message has left the
-in-flight set, which is ``INFLIGHT_SLOTS`` slots after its last issue.
+in-flight set, about ``INFLIGHT_SLOTS`` slots after its last issue.
 
 ``SWEEP_CYCLES`` is cleared when a start begins, and then holds the largest
 interval between the first issues of consecutive sweeps, in core cycles,
