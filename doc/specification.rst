@@ -330,6 +330,13 @@ tile port flops see the same arrival. The SRAM clock pins are connected to
 the register tree after the tree is built, not to a separate macro tree.
 ``clk_reg`` has a small tree of its own in the south strip.
 
+The four feeders' result buses meet in the band's result register, up to
+about 250 um from the farthest feeder. Each feeder clears its result
+register in the cycle after a beat and throughout reset, so the band merges
+the buses with a plain OR and the feeders' valid bits drive only the band
+register's clock gate. Run 003 found the path from a feeder's valid bit
+through a masked merge 79.5 ps short at SS.
+
 Each tile port has a budget of 600 ps outside the tile and 370 ps inside it,
 of the 970 ps that remain after setup uncertainty. The outside part covers
 the feeder flop's clock-to-output, the channel wire and its repeaters for

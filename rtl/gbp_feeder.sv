@@ -73,7 +73,10 @@ module gbp_feeder
 
   // RESULTS
   // Slots are 6 cycles apart, so at most one tile of the pair has a result
-  // beat in any cycle.
+  // beat in any cycle. The register loads once more after a beat, and
+  // throughout reset, so that it holds zero whenever result_valid is low.
+  // The band then merges the four feeders with a plain OR and the valid
+  // bits do not fan out over the 288 bits across the floorplan.
   logic                     result_clk;
   logic [GAUSSIAN_BITS-1:0] merged;
 
@@ -82,8 +85,8 @@ module gbp_feeder
 
   gbp_clock_gate u_result_gate (
     .clk      (clk),
-    .rst_n    (1'b1),
-    .enable   (res_valid != 2'b00),
+    .rst_n    (rst_n),
+    .enable   (res_valid != 2'b00 || result_valid),
     .scan_en  (scan_en),
     .gated_clk(result_clk)
   );
@@ -109,6 +112,8 @@ module gbp_feeder
       end
       assert (res_valid != 2'b11)
         else $error("feeder: both tiles return results in one cycle");
+      assert (result_valid || result_data == '0)
+        else $error("feeder: result bus not cleared between beats");
     end
   end
 

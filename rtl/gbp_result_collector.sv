@@ -83,10 +83,11 @@ module gbp_result_collector
   logic [GAUSSIAN_BITS-1:0] result_data;
   logic                     result_clk;
 
+  // Each feeder clears its bus between beats.
   always_comb begin
     band_data = '0;
     for (int i = 0; i < 4; i++) begin
-      band_data = band_data | ({GAUSSIAN_BITS{feeder_valid[i]}} & feeder_data[i]);
+      band_data = band_data | feeder_data[i];
     end
   end
 
