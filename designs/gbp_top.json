@@ -84,6 +84,7 @@
       "+test=workload",
       "+test=hub20 +seed=2",
       "+test=scenarios +seed=3",
+      "+test=tiles +seed=9",
       "+test=race",
       "+test=core_cuts +seed=5",
       "+test=core_reset_read",

@@ -24,7 +24,7 @@ module gbp_top_tb;
 
   // SCENARIO FILES
   localparam int MAX_EVENTS = 2048;
-  localparam int MAX_DUMP_BEATS = 1024;
+  localparam int MAX_DUMP_BEATS = 2048;
   localparam int DUMP_BEATS = 2 * NUM_POSES;
   localparam int ZERO_DUMP = 100000;          // a dump of a cleared belief store, built here
   localparam int OP_END = 0;
@@ -391,6 +391,8 @@ module gbp_top_tb;
   endtask
 
   // REGISTER PORT RESET
+  bit     last_read_known = 0;                 // reg_rdata of the last read, until a register-port reset
+  logic [31:0] last_read_data;
   longint reg_quiet_from = -1;
   longint reg_quiet_to = -1;
   longint reg_release_cycle = -1;
@@ -405,6 +407,7 @@ module gbp_top_tb;
 
   task automatic reg_reset_now(input int length);
     rst_reg_n = 1'b0;
+    last_read_known = 0;
     reg_quiet_from = reg_cycle + SYNC_STAGES + 1;
     reg_quiet_to = 64'h7FFF_FFFF_FFFF_FFFF;
     repeat (length) @(posedge clk_reg);
@@ -425,6 +428,7 @@ module gbp_top_tb;
   longint ack_fall_reg_cycle = -1;
   int     change_fields_after = -1;            // register cycles after the request at which the master changes its fields
   longint reads_done = 0;
+  longint writes_checked = 0;
 
   // Four-phase access. The master lowers reg_req as soon as it sees
   // rst_reg_n low, and drives the cut fields while the port is in reset.
@@ -462,6 +466,7 @@ module gbp_top_tb;
         reg_wdata = cut_data;
         access_abandoned = 1;
         master_active = 0;
+        last_read_known = 0;
         return;
       end
       if (waited == change_fields_after) begin
@@ -475,11 +480,22 @@ module gbp_top_tb;
         reg_req = 1'b0;
         master_active = 0;
         access_abandoned = 1;
+        last_read_known = 0;
         return;
       end
     end
     read_data = reg_rdata;
     ack_core_cycle = core_cycle;
+    if (!write) begin
+      last_read_data = reg_rdata;
+      last_read_known = 1;
+    end else if (last_read_known) begin
+      writes_checked++;
+      if (reg_rdata !== last_read_data) begin
+        fail($sformatf("reg_rdata %08h during a write of %02h, expected %08h from the last read", reg_rdata,
+                       address, last_read_data));
+      end
+    end
     reg_req = 1'b0;
     reg_we = $urandom_range(0, 1);
     reg_addr = $urandom;
@@ -826,7 +842,7 @@ module gbp_top_tb;
   endtask
 
   task automatic test_scenarios();
-    string names [5] = '{"prior", "chain", "nan_clear", "framing", "phases"};
+    string names [7] = '{"prior", "chain", "nan_clear", "framing", "phases", "blocking", "factor_table"};
     overlap = 1;
     hold_min = 10;
     hold_max = 60;
@@ -836,6 +852,18 @@ module gbp_top_tb;
       play_scenario(names[n]);
       reset_all();
     end
+  endtask
+
+  // Eight copies of each case in consecutive slots, one on every tile.
+  task automatic test_tiles();
+    overlap = 1;
+    hold_min = 0;
+    hold_max = 10;
+    stream_gap_percent = 5;
+    sink_ready_percent = 80;
+    play_scenario("special");
+    reset_all();
+    play_scenario("rounding");
   endtask
 
   // Start written as a record's beat 0 arrives, with beat 0 offered k core
@@ -1241,6 +1269,7 @@ module gbp_top_tb;
 
     case (test_name)
       "workload", "hub20": watchdog_cycles = 40000;
+      "tiles":             watchdog_cycles = 250000;
       default:             watchdog_cycles = 60000;
     endcase
 
@@ -1257,6 +1286,7 @@ module gbp_top_tb;
         test_workload("hub20");
       end
       "scenarios":       test_scenarios();
+      "tiles":           test_tiles();
       "race":            test_race();
       "core_cuts":       test_core_cuts();
       "core_reset_read": test_core_reset_read();
@@ -1270,8 +1300,8 @@ module gbp_top_tb;
     wait_dump_done(20000);
     core_cycles(50);
     if (sink_dump >= 0) fail("a dump was left incomplete");
-    $display("%0d beats sent, %0d dumps checked, %0d dumps cut, %0d register reads, %0d core cycles",
-             beats_accepted, dumps_received, dumps_cut, reads_done, core_cycle);
+    $display("%0d beats sent, %0d dumps checked, %0d dumps cut, %0d register reads, %0d writes with read data checked, %0d core cycles",
+             beats_accepted, dumps_received, dumps_cut, reads_done, writes_checked, core_cycle);
     finish_run();
   end
 
