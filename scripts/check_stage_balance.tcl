@@ -41,10 +41,55 @@ if {$::env(BALANCE_SPEF) ne ""} {
 # Arithmetic stage registers are named <unit>_s<k>_*, and only their D pins
 # count, so that scan and enable pins stay out of the groups.
 array set endpoints {}
+array set grouped {}
+array set data_pins {}
 foreach pin [all_registers -edge_triggered -data_pins] {
   set name [get_full_name $pin]
+  if {[regexp {/D$} $name]} {
+    set data_pins($name) $pin
+  }
   if {[regexp {(?:^|[./])([a-z][a-z0-9]*_s[0-9]+)_[^./]*/D$} $name -> stage]} {
     lappend endpoints($stage) $pin
+    set grouped($name) $stage
+  }
+}
+
+# UNNAMED LAST STAGES
+# Synthesis names the last stage's registers of a unit after the unit's
+# output port (y), so they carry no stage name. A unit's last expected stage,
+# if no register has its name, takes the registers that the stage before it
+# drives, apart from registers of any named stage. Only the last stage is
+# derived, so that a middle stage without named registers still fails.
+array set last {}
+foreach stage $expected {
+  if {[regexp {^(.*_s)([0-9]+)$} $stage -> unit index]} {
+    if {![info exists last($unit)] || $index > $last($unit)} {
+      set last($unit) $index
+    }
+  }
+}
+set notes {}
+foreach stage $expected {
+  if {[info exists endpoints($stage)] || ![regexp {^(.*_s)([0-9]+)$} $stage -> unit index]
+      || $index != $last($unit)} {
+    continue
+  }
+  set previous $unit[expr {$index - 1}]
+  if {![info exists endpoints($previous)]} {
+    continue
+  }
+  set outputs [get_pins -of_objects [get_cells -of_objects $endpoints($previous)] -filter "direction == output"]
+  set found {}
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[info exists data_pins($name)] && ![info exists grouped($name)]} {
+      lappend found $data_pins($name)
+      set grouped($name) $stage
+    }
+  }
+  if {[llength $found]} {
+    set endpoints($stage) $found
+    lappend notes "$stage: [llength $found] registers without a stage name that $previous drives"
   }
 }
 
@@ -61,7 +106,7 @@ set stages [lsort -dictionary -unique [concat $expected [array names endpoints]]
 puts [format "%-10s %9s %10s  %s" stage endpoints worst_ps "worst path"]
 foreach stage $stages {
   if {![info exists endpoints($stage)]} {
-    puts [format "%-10s %9d %10s  no register named %s_*" $stage 0 - $stage]
+    puts [format "%-10s %9d %10s  no register named %s_* and none driven by the stage before" $stage 0 - $stage]
     incr failures
     continue
   }
@@ -101,6 +146,10 @@ foreach stage $stages {
       incr failures
     }
   }
+}
+
+foreach note $notes {
+  puts $note
 }
 
 if {$failures} {
