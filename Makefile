@@ -9,6 +9,18 @@ include flow/tile.mk
 -include flow/top.mk
 include flow/checks.mk
 
+# SIGN-OFF
+# Both levels from their RTL to GDS and views, the sign-off command on each
+# (the tile first, since the top's run reads the tile's), and the project's
+# own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-gds tile-views
+	signoff run signoff/gbp_tile.toml
+	$(MAKE) top-gds top-views
+	signoff run signoff/gbp_top.toml
+	$(MAKE) checks
+
 # MODEL CHECKING
 # Outside CI. Each model must finish within five minutes.
 MODELS := scheduler_messages belief_pipeline

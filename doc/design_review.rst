@@ -25,8 +25,9 @@ Serious findings
        variable 0 gives 2.5 and -0.5 instead of 1.5 and +0.5.
      - A product inverts the sign of ``b`` and uses ``c = -0``. The
        specification states every signed-zero result.
-     - Model unit tests of the product and the 2x2 case, and the tile bench
-       run ``test=directed``.
+     - Model unit tests of the product and the 2x2 case, the tile bench
+       run ``test=directed``, and the top bench run ``test=tiles``, which
+       sends the same cases through each of the eight tiles.
    * - DR-2
      - A prior record taken during a dump reaches the dumped belief or not
        depending on backpressure. A sweep started during a record's fold

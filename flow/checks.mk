@@ -28,7 +28,7 @@ check-scan:
 # A database with a clock tree is timed with propagated clocks. For a netlist
 # give CHECK_BALANCE_DESIGN=path.v, and CHECK_BALANCE_ARGS= to keep clocks ideal.
 CHECK_BALANCE_DESIGN ?= build/gbp_tile/final/final.odb
-CHECK_BALANCE_SPEF ?=
+CHECK_BALANCE_SPEF ?= build/gbp_tile/final/final.spef
 CHECK_BALANCE_SDC ?=
 CHECK_BALANCE_ARGS ?= --propagated
 
