@@ -12,7 +12,11 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driving cell, which
+# write_timing_model would otherwise count into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORTS

@@ -18,7 +18,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driving cell, which
+# write_timing_model would otherwise count into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # FACTOR AND BELIEF STREAMS

@@ -103,3 +103,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops and its chains are stitched after placement"
+
+# POWER
+# The SRAMs' views carry no power, so each active macro counts with the
+# specification's figure. Each tile counts with its own run's power.
+[power]
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram7_64x256 = 2.0

@@ -45,7 +45,10 @@ foreach inst [$block getInsts] {
 }
 foreach first $macros {
   foreach second $macros {
-    if {[$first getId] < [$second getId] && [[$first getBBox] overlaps [$second getBBox]]} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$first getId] < [$second getId] && [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+        && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
       puts "check: macros [$first getName] and [$second getName] overlap"
       incr failures
     }

@@ -2,21 +2,23 @@ source flow/common/libraries.tcl
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-# The slow corner is SS (0.63 V, 100 C) and the fast one FF (0.77 V, 25 C).
-define_corners slow fast
+# The slow corner is SS (0.63 V, 100 C), the fast one FF (0.77 V, 25 C) and
+# the typical one TT. A timing view is written in a session of its own
+# corner, since with several loaded every view gets the slow clock-to-output.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 # The kit's FF Liberty of the RVT XOR, XNOR and half-adder cells names its
 # arcs differently from SS, which OpenSTA reports for every cell.
 suppress_message STA 1111
-foreach flavour {LVT RVT SLVT} {
-  foreach file [liberty_files $flavour SS] {
-    read_liberty -corner slow $file
+foreach corner $corners {
+  set process [dict get {slow SS fast FF typical TT} $corner]
+  foreach flavour {LVT RVT SLVT} {
+    foreach file [liberty_files $flavour $process] {
+      read_liberty -corner $corner $file
+    }
   }
-  foreach file [liberty_files $flavour FF] {
-    read_liberty -corner fast $file
-  }
-}
-foreach {corner variable} {slow MACRO_LIBS_SLOW fast MACRO_LIBS_FAST} {
+  set variable MACRO_LIBS_[string toupper $corner]
   if {[info exists ::env($variable)]} {
     foreach file $::env($variable) {
       read_liberty -corner $corner $file
@@ -77,9 +79,18 @@ proc read_constraints {file} {
   }
 }
 
+# From the clock tree on, the port budgets count from the tree's mean
+# arrival, which the constraints look up when this is set.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
+
 if {$::env(STAGE_TIMING)} {
   read_constraints $::env(SDC)
   if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
     read_constraints $::env(FLOW_SDC)
+  }
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
   }
 }

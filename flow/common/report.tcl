@@ -1,5 +1,8 @@
 set reports $::env(STAGE_DIR)
-estimate_parasitics -placement
+# Routed stages have set their own parasitics before this.
+if {![info exists parasitics_set]} {
+  estimate_parasitics -placement
+}
 
 # PATHS
 foreach corner {slow fast} {

@@ -1,11 +1,14 @@
 # Stages of one level. The caller passes LEVEL_SETTINGS, a make file that
 # sets LEVEL, DESIGN_JSON, SDC, FLOW_SDC, FLOORPLAN_SCRIPT, PDN_SCRIPT and the settings
 # named in its *_VARS lists.
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include $(LEVEL_SETTINGS)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth scan floorplan pdn gpl place
+.PHONY: FORCE synth scan floorplan pdn gpl place cts grt drt final gds views
 
 BUILD ?= build
 THREADS ?= 4
@@ -14,12 +17,13 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OUT := $(BUILD)/$(LEVEL)
 RTL_FILES := $(shell python3 flow/common/design.py files $(DESIGN_JSON))
 RUN := flow/common/run.sh
+PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -exit
 PYTHON_OPENROAD := openroad -python -exit
 
 export TMPDIR := /tmp
 export LEVEL THREADS PLATFORM_DIR SDC FLOW_SDC RTL_FILES PDN_SCRIPT
-export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PLACE_VARS) $(COMMON_VARS)
+export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(COMMON_VARS)
 
 # A stage's stamp holds the hash of its settings and inputs. A stage first
 # removes its old output, so that a failed run leaves none behind.
@@ -28,18 +32,26 @@ stamp = python3 flow/common/stamp.py $@ '$(call values,$(1))'
 
 COMMON_INPUTS := flow/common/open.tcl flow/common/libraries.tcl flow/common/session.py
 
+# A level may replace the synthesis, placement and clock tree scripts, and
+# lists its macros' views in MACRO_FILES.
+SYNTH_SCRIPT ?= flow/common/synth.tcl
+PLACE_SCRIPT ?= flow/common/place.tcl
+CTS_SCRIPT ?= flow/common/cts.tcl
+MACRO_FILES ?=
+export MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL
+
 # SYNTHESIS
 synth: $(OUT)/synth/synth.v
 $(OUT)/synth/inputs.sha: FORCE
-	@$(call stamp,$(SYNTH_VARS)) $(DESIGN_JSON) $(RTL_FILES) flow/common/synth.tcl flow/common/synth.abc flow/common/libraries.tcl
+	@$(call stamp,$(SYNTH_VARS)) $(DESIGN_JSON) $(RTL_FILES) flow/common/synth.tcl flow/common/synth.abc flow/common/libraries.tcl $(filter-out flow/common/synth.tcl,$(SYNTH_SCRIPT))
 $(OUT)/synth/synth.v: $(OUT)/synth/inputs.sha
 	rm -f $@
-	STAGE_DIR=$(@D) $(RUN) $(@D)/synth.log yosys -c flow/common/synth.tcl
+	STAGE_DIR=$(@D) $(RUN) $(@D)/synth.log yosys -c $(SYNTH_SCRIPT)
 
 # SCAN INSERTION
 scan: $(OUT)/scan/scan.odb
 $(OUT)/scan/inputs.sha: $(OUT)/synth/synth.v FORCE
-	@$(call stamp,$(SCAN_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) flow/common/scan_insert.py
+	@$(call stamp,$(SCAN_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) flow/common/scan_insert.py $(MACRO_FILES)
 $(OUT)/scan/scan.odb: $(OUT)/scan/inputs.sha
 	rm -f $@
 	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/synth/synth.v STAGE_TIMING=0 $(RUN) $(@D)/scan.log $(PYTHON_OPENROAD) flow/common/scan_insert.py
@@ -47,7 +59,7 @@ $(OUT)/scan/scan.odb: $(OUT)/scan/inputs.sha
 # FLOORPLAN
 floorplan: $(OUT)/floorplan/floorplan.odb
 $(OUT)/floorplan/inputs.sha: $(OUT)/scan/scan.odb FORCE
-	@$(call stamp,$(FLOORPLAN_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) $(FLOORPLAN_SCRIPT)
+	@$(call stamp,$(FLOORPLAN_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) $(FLOORPLAN_SCRIPT) $(MACRO_FILES)
 $(OUT)/floorplan/floorplan.odb: $(OUT)/floorplan/inputs.sha
 	rm -f $@
 	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/scan/scan.odb STAGE_TIMING=0 $(RUN) $(@D)/floorplan.log $(PYTHON_OPENROAD) $(FLOORPLAN_SCRIPT)
@@ -55,7 +67,7 @@ $(OUT)/floorplan/floorplan.odb: $(OUT)/floorplan/inputs.sha
 # POWER GRID
 pdn: $(OUT)/pdn/pdn.odb
 $(OUT)/pdn/inputs.sha: $(OUT)/floorplan/floorplan.odb FORCE
-	@$(call stamp,$(PDN_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) flow/common/pdn.tcl $(PDN_SCRIPT)
+	@$(call stamp,$(PDN_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) flow/common/pdn.tcl $(PDN_SCRIPT) $(MACRO_FILES)
 $(OUT)/pdn/pdn.odb: $(OUT)/pdn/inputs.sha
 	rm -f $@
 	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/floorplan/floorplan.odb STAGE_TIMING=0 $(RUN) $(@D)/pdn.log $(OPENROAD) flow/common/pdn.tcl
@@ -65,7 +77,7 @@ $(OUT)/pdn/pdn.odb: $(OUT)/pdn/inputs.sha
 # every name in the constraints matched, macros legal and supplies joined.
 gpl: $(OUT)/gpl/gpl.odb
 $(OUT)/gpl/inputs.sha: $(OUT)/pdn/pdn.odb FORCE
-	@$(call stamp,$(GPL_VARS) $(SCAN_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/gpl.tcl flow/common/scan_stitch.py flow/common/checks.tcl
+	@$(call stamp,$(GPL_VARS) $(SCAN_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/gpl.tcl flow/common/scan_stitch.py flow/common/checks.tcl $(MACRO_FILES)
 $(OUT)/gpl/gpl.odb: $(OUT)/gpl/inputs.sha
 	rm -f $@
 	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/pdn/pdn.odb STAGE_TIMING=1 $(RUN) $(@D)/global.log $(OPENROAD) flow/common/gpl.tcl
@@ -75,8 +87,64 @@ $(OUT)/gpl/gpl.odb: $(OUT)/gpl/inputs.sha
 # PLACEMENT REPAIR AND LEGALISATION
 place: $(OUT)/place/place.odb
 $(OUT)/place/inputs.sha: $(OUT)/gpl/gpl.odb FORCE
-	@$(call stamp,$(PLACE_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/place.tcl flow/common/report.tcl flow/common/checks.tcl
+	@$(call stamp,$(PLACE_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) $(PLACE_SCRIPT) flow/common/report.tcl flow/common/checks.tcl $(MACRO_FILES)
 $(OUT)/place/place.odb: $(OUT)/place/inputs.sha
 	rm -f $@
-	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/gpl/gpl.odb STAGE_TIMING=1 $(RUN) $(@D)/place.log $(OPENROAD) flow/common/place.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/gpl/gpl.odb STAGE_TIMING=1 $(RUN) $(@D)/place.log $(OPENROAD) $(PLACE_SCRIPT)
 	STAGE_DIR=$(@D) STAGE_INPUT=$@ STAGE_TIMING=1 CHECK_LEGAL=1 $(RUN) $(@D)/checks.log $(OPENROAD) flow/common/checks.tcl || { rm -f $@; exit 1; }
+
+# CLOCK TREE AND REPAIR
+cts: $(OUT)/cts/cts.odb
+$(OUT)/cts/inputs.sha: $(OUT)/place/place.odb FORCE
+	@$(call stamp,$(CTS_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) $(CTS_SCRIPT) flow/common/report.tcl $(MACRO_FILES)
+$(OUT)/cts/cts.odb: $(OUT)/cts/inputs.sha
+	rm -f $@
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/place/place.odb STAGE_TIMING=1 $(RUN) $(@D)/cts.log $(OPENROAD) $(CTS_SCRIPT)
+
+# GLOBAL ROUTE AND REPAIR
+grt: $(OUT)/grt/grt.odb
+$(OUT)/grt/inputs.sha: $(OUT)/cts/cts.odb FORCE
+	@$(call stamp,$(ROUTE_VARS) $(CTS_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/grt.tcl flow/common/report.tcl $(MACRO_FILES)
+$(OUT)/grt/grt.odb: $(OUT)/grt/inputs.sha
+	rm -f $@
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/cts/cts.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 $(RUN) $(@D)/grt.log $(OPENROAD) flow/common/grt.tcl
+
+# DETAILED ROUTE AND FILL
+drt: $(OUT)/drt/drt.odb
+$(OUT)/drt/inputs.sha: $(OUT)/grt/grt.odb FORCE
+	@$(call stamp,$(ROUTE_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) flow/common/drt.tcl $(MACRO_FILES)
+$(OUT)/drt/drt.odb: $(OUT)/drt/inputs.sha
+	rm -f $@
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/grt/grt.odb STAGE_TIMING=0 $(RUN) $(@D)/drt.log $(OPENROAD) flow/common/drt.tcl
+
+# EXTRACTION AND HAND-OFF NETLIST
+final: $(OUT)/final/final.odb
+$(OUT)/final/inputs.sha: $(OUT)/drt/drt.odb FORCE
+	@$(call stamp,$(COMMON_VARS)) $< $(SDC) $(COMMON_INPUTS) flow/common/final.tcl flow/common/report.tcl $(MACRO_FILES)
+$(OUT)/final/final.odb: $(OUT)/final/inputs.sha
+	rm -f $@
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/drt/drt.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 FLOW_SDC= $(RUN) $(@D)/final.log $(OPENROAD) flow/common/final.tcl
+
+# GDS
+# The cells' layouts are merged into the routed DEF by the platform's own
+# KLayout scripts, read where they lie.
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach suffix,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(suffix)_1x_220121a.lef) $(MACRO_LEFS)
+STREAM_GDS := $(foreach suffix,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(suffix)_220121a.gds) $(MACRO_GDS)
+gds: $(OUT)/final/final.gds
+$(OUT)/final/final.gds: $(OUT)/final/final.odb
+	rm -f $@
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --reference-dir $(@D) --lef-files $(STREAM_LEFS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(RUN) $(@D)/gds.log klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(@D)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
+# TIMING VIEWS AND ABSTRACT
+# Each corner's Liberty view is written in a session of its own.
+VIEW_CORNERS := slow fast typical
+views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(corner).lib)
+$(OUT)/views/$(LEVEL)_%.lib: $(OUT)/final/final.odb flow/common/views.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) STAGE_INPUT=$< STAGE_TIMING=1 CLOCK_TREE_BUILT=1 FLOW_SDC= CORNERS=$* TIMING_VIEW=1 \
+	  $(RUN) $(@D)/views_$*.log $(OPENROAD) flow/common/views.tcl
+$(OUT)/views/$(LEVEL).lef: $(OUT)/views/$(LEVEL)_slow.lib

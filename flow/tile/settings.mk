@@ -44,7 +44,7 @@ PDN_VARS :=
 # GLOBAL PLACEMENT
 # Repair may use SLVT on the paths that need it. Its share of the cells is
 # held to the specification's limit by scripts/check_floorplan.py.
-GPL_VARS := PLACE_DENSITY DONT_USE
+GPL_VARS := PLACE_DENSITY DONT_USE LAYER_ADJUSTMENTS
 PLACE_DENSITY := 0.62
 DONT_USE := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*
 
@@ -53,3 +53,24 @@ DONT_USE := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*
 PLACE_VARS := SETUP_MARGIN HOLD_MARGIN DONT_USE
 SETUP_MARGIN := 30
 HOLD_MARGIN := 10
+
+# CLOCK TREE
+# The tree runs on M4 and M5. Clusters of up to 20 flops within 30 um keep
+# the leaf nets short, and the x12 root drives the trunk across the 144 um
+# width.
+CTS_VARS := CLOCK_LAYERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN DONT_USE
+CLOCK_LAYERS := M4-M5
+CLOCK_WIRE_LAYER := M5
+CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 30
+
+# ROUTING
+# Signals route on M2 to M5, the tile's top layer. The global router keeps
+# back a quarter of every layer, the platform's own figure. Half of M2 and
+# M3 overflowed in the middle of the tile at 57% utilisation (run 004).
+ROUTE_VARS := LAYER_ADJUSTMENTS FILL_CELLS
+LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25
+FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+GDS_ALLOW_EMPTY :=

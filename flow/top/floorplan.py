@@ -8,10 +8,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, "flow/common")
 sys.path.insert(0, "flow/top")
 from pin_order import south_edge  # noqa: E402
-from session import design, tcl  # noqa: E402
+from session import open_stage, tcl  # noqa: E402
 
-tcl("source flow/top/open.tcl")
-block = design.getBlock()
+block = open_stage()
 db = block.getDb()
 dbu = block.getDbUnitsPerMicron()
 

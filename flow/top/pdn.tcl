@@ -1,5 +1,3 @@
-source flow/top/open.tcl
-
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -39,11 +37,3 @@ define_pdn_grid -name tile -macro -cells gbp_tile -voltage_domains CORE -halo {0
 add_pdn_connect -grid tile -layers {M5 M6}
 
 pdngen
-
-# SUPPLY CHECK
-# Before placement the cells sit off the rails, so only the grid is checked.
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-}
-
-write_db $::env(STAGE_DIR)/pdn.odb

@@ -1,9 +1,4 @@
-source flow/top/open.tcl
-set_dont_use $::env(DONT_USE)
-
-# GLOBAL PLACEMENT
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
-global_connect
+source flow/common/open.tcl
 estimate_parasitics -placement
 
 # PORT BUFFERS
@@ -46,11 +41,6 @@ foreach number {0 1 2 3} {
   }
   puts [format "place: u_feeder%d has %d of %d cells in the channel between u_tile%d and u_tile%d" \
     $number $inside $cells $first [expr {$first + 2}]]
-}
-
-# SUPPLIES
-foreach net {VDD VSS} {
-  check_power_grid -net $net
 }
 
 write_db $::env(STAGE_DIR)/place.odb

@@ -1,10 +1,10 @@
 yosys -import
 
-# The SRAMs enter as cells with no contents, and the tile as a black box
-# (RTL_FILES names it to read_slang).
-foreach file $::env(TOP_MACRO_LIBS) {
+# The SRAMs enter as cells with no contents, and the tile as a black box.
+foreach file [lsearch -all -inline $::env(MACRO_LIBS_SLOW) *fakeram*] {
   read_liberty -lib -overwrite $file
 }
+set ::env(RTL_FILES) "--blackboxed-module gbp_tile --ignore-assertions $::env(RTL_FILES)"
 
 source flow/common/synth.tcl
 

@@ -1,0 +1,17 @@
+source flow/common/open.tcl
+global_connect
+
+# EXTRACTION
+# The kit has one set of extraction rules, which serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/final.spef
+read_spef $::env(STAGE_DIR)/final.spef
+set parasitics_set 1
+
+# HAND-OFF FILES
+write_db $::env(STAGE_DIR)/final.odb
+write_def $::env(STAGE_DIR)/final.def
+write_verilog -remove_cells [find_physical_only_masters] $::env(STAGE_DIR)/final.v
+report_clock_skew -digits 1 > $::env(STAGE_DIR)/skew.rpt
+source flow/common/report.tcl

@@ -1,0 +1,84 @@
+LEVEL := gbp_top
+DESIGN_JSON := designs/gbp_top.json
+SDC := constraints/gbp_top_func.sdc
+FLOW_SDC := flow/top/flow.sdc
+SYNTH_SCRIPT := flow/top/synth.tcl
+FLOORPLAN_SCRIPT := flow/top/floorplan.py
+PDN_SCRIPT := flow/top/pdn.tcl
+PLACE_SCRIPT := flow/top/place.tcl
+CTS_SCRIPT := flow/top/cts.tcl
+
+# MACROS
+# The SRAMs have one view, read at every corner. The tile's views are
+# written by its own flow, one corner a file.
+TILE_VIEWS ?= $(BUILD)/gbp_tile/views
+SRAMS := fakeram_256x128 fakeram7_64x256
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_VIEWS)/gbp_tile.lef
+MACRO_LIBS_SLOW := $(SRAM_LIBS) $(TILE_VIEWS)/gbp_tile_slow.lib
+MACRO_LIBS_FAST := $(SRAM_LIBS) $(TILE_VIEWS)/gbp_tile_fast.lib
+MACRO_LIBS_TYPICAL := $(SRAM_LIBS) $(TILE_VIEWS)/gbp_tile_typical.lib
+MACRO_GDS := $(BUILD)/gbp_tile/final/final.gds
+MACRO_FILES := $(TILE_VIEWS)/gbp_tile.lef $(TILE_VIEWS)/gbp_tile_slow.lib $(TILE_VIEWS)/gbp_tile_fast.lib
+# The SRAMs have no layout of their own.
+GDS_ALLOW_EMPTY := fakeram.*
+
+# EVERY STAGE
+COMMON_VARS := ROUTING_LAYERS
+ROUTING_LAYERS := M2-M7
+
+# SYNTHESIS
+# The top's paths cross channels and the store band, so ABC maps for
+# 800 ps and leaves 200 ps for wires. Every flop maps to DFFHQN, which has a
+# scan twin. Each feeder group stays one module, so that the floorplan finds
+# its cells by instance name.
+SYNTH_VARS := SYNTH_VT SYNTH_KEEP SYNTH_ARGS SYNTH_ABC SYNTH_DONT_USE SYNTH_DELAY_PS
+SYNTH_VT := LVT RVT
+SYNTH_KEEP := gbp_feeder
+SYNTH_ARGS :=
+SYNTH_ABC := flow/common/synth.abc
+SYNTH_DELAY_PS := 800
+SYNTH_DONT_USE := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL
+
+# SCAN
+# Chains of the core clock and the register clock are kept apart, and no
+# chain ends on a synchroniser's first stage.
+SCAN_VARS := SCAN_ENABLE SCAN_CHAINS SCAN_MAX_FLOPS SCAN_NOT_LAST
+SCAN_ENABLE := scan_en
+SCAN_CHAINS := 24
+SCAN_MAX_FLOPS := 700
+SCAN_NOT_LAST := _sync\.stage\W*0\W
+
+# FLOORPLAN
+FLOORPLAN_VARS :=
+
+# POWER GRID
+PDN_VARS :=
+
+# GLOBAL PLACEMENT
+GPL_VARS := PLACE_DENSITY DONT_USE LAYER_ADJUSTMENTS
+PLACE_DENSITY := 0.60
+DONT_USE := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
+
+# PLACEMENT REPAIR
+PLACE_VARS := SETUP_MARGIN HOLD_MARGIN DONT_USE
+SETUP_MARGIN := 20
+HOLD_MARGIN := 10
+
+# CLOCK TREE
+# Both clocks' trees run on M4 to M6. The x16 root drives the core clock's
+# trunk across the 400 um die.
+CTS_VARS := CLOCK_LAYERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN DONT_USE
+CLOCK_LAYERS := M4-M6
+CLOCK_WIRE_LAYER := M5
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 30
+
+# ROUTING
+# Signals route on M2 to M7. M8 and M9 carry only the power mesh. The
+# global router keeps back a quarter of every layer, the platform's figure.
+ROUTE_VARS := LAYER_ADJUSTMENTS FILL_CELLS
+LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
