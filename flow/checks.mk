@@ -2,9 +2,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_BUILD ?= build/checks
 
-.PHONY: checks check-reset check-scan check-stage-balance check-vt
+.PHONY: checks check-reset check-scan check-stage-balance check-vt check-flat-timing
 
-checks: check-reset check-scan check-stage-balance check-vt
+checks: check-reset check-scan check-stage-balance check-vt check-flat-timing
 
 # RESET
 CHECK_RESET_LEVELS ?= gbp_tile gbp_top
@@ -45,5 +45,36 @@ check-vt:
 	@status=0; \
 	for database in $(CHECK_VT_DATABASES); do \
 	  openroad -python -no_splash -exit scripts/check_vt_mix.py $$database || status=1; \
+	done; \
+	exit $$status
+
+# FLAT TIMING
+# The top and its eight tiles are timed flat from each level's own netlist
+# and SPEF, in one session per corner. FLAT_CRPR=0 gives a quicker run
+# whose hold failures may be false.
+FLAT_TOP_NETLIST ?= build/gbp_top/final/final.v
+FLAT_TOP_SPEF ?= build/gbp_top/final/final.spef
+FLAT_TILE_NETLIST ?= build/gbp_tile/final/final.v
+FLAT_TILE_SPEF ?= build/gbp_tile/final/final.spef
+FLAT_SDC ?= constraints/gbp_top_func.sdc
+FLAT_CORNERS ?= slow fast
+FLAT_CRPR ?= 1
+FLAT_TIMEOUT ?= 7200
+
+check-flat-timing:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  log=$(CHECK_BUILD)/flat_timing_$$corner.log; \
+	  FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$$corner FLAT_CRPR=$(FLAT_CRPR) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SDC=$(FLAT_SDC) \
+	    timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	  code=$$?; \
+	  grep '^flat: ' $$log; \
+	  if [ $$code -ne 0 ] || ! grep -q '^flat: PASS$$' $$log; then \
+	    echo "flat: FAIL $$corner corner, sta exit $$code, log $$log"; \
+	    status=1; \
+	  fi; \
 	done; \
 	exit $$status

@@ -7,6 +7,9 @@ set_routing_layers -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # CLOCK TREE
+# The tree's nets keep the default rule. With double spacing on them the
+# global router restarted its overflow iterations for each clock net that
+# it relaxed, and had not finished the tile after 20 minutes.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -14,6 +17,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr none \
   -repair_clock_nets
 detailed_placement
 

@@ -1,6 +1,14 @@
 source flow/common/open.tcl
 set_routing_layers -clock $::env(CLOCK_LAYERS)
 
+# GLOBAL ROUTE
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
+  -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+
 # DETAILED ROUTE
 lassign [split $::env(ROUTING_LAYERS) -] bottom top
 detailed_route \

@@ -12,6 +12,21 @@ set parasitics_set 1
 # HAND-OFF FILES
 write_db $::env(STAGE_DIR)/final.odb
 write_def $::env(STAGE_DIR)/final.def
-write_verilog -remove_cells [find_physical_only_masters] $::env(STAGE_DIR)/final.v
+# The netlist leaves out cells without signal pins (taps, fill and decaps).
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$signals} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(STAGE_DIR)/final.v
 report_clock_skew -digits 1 > $::env(STAGE_DIR)/skew.rpt
 source flow/common/report.tcl

@@ -21,8 +21,11 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# The tiles' clock pins are sinks with the insertion delay of their views,
-# so the tree reaches them earlier by that much.
+# The tree's nets keep the default rule. With double spacing on them the
+# global router restarted its overflow iterations for each clock net that
+# it relaxed, and had not finished the tile after 20 minutes. The tiles'
+# clock pins are sinks with the insertion delay of their views, so the
+# tree reaches them earlier by that much.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -30,6 +33,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr none \
   -repair_clock_nets
 
 # Nets of the tree below a root net, through buffers and inverters only
