@@ -10,20 +10,12 @@ global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congest
   -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 
 # DETAILED ROUTE
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
 detailed_route \
-  -bottom_routing_layer $bottom \
-  -top_routing_layer $top \
   -output_drc $::env(STAGE_DIR)/drc.rpt \
   -output_maze $::env(STAGE_DIR)/maze.log \
   -drc_report_iter_step 10 \
   -save_guide_updates \
   -verbose 1
 check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 write_db $::env(STAGE_DIR)/drt.odb

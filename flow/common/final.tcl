@@ -1,5 +1,9 @@
 source flow/common/open.tcl
+
+# FILL
+filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement -verbose
 
 # EXTRACTION
 # The kit has one set of extraction rules, which serves every corner.

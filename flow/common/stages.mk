@@ -23,7 +23,7 @@ PYTHON_OPENROAD := openroad -python -exit
 
 export TMPDIR := /tmp
 export LEVEL THREADS PLATFORM_DIR SDC FLOW_SDC RTL_FILES PDN_SCRIPT
-export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(COMMON_VARS)
+export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(FINAL_VARS) $(COMMON_VARS)
 
 # A stage's stamp holds the hash of its settings and inputs. A stage first
 # removes its old output, so that a failed run leaves none behind.
@@ -120,7 +120,7 @@ $(OUT)/drt/drt.odb: $(OUT)/drt/inputs.sha
 # EXTRACTION AND HAND-OFF NETLIST
 final: $(OUT)/final/final.odb
 $(OUT)/final/inputs.sha: $(OUT)/drt/drt.odb FORCE
-	@$(call stamp,$(COMMON_VARS)) $< $(SDC) $(COMMON_INPUTS) flow/common/final.tcl flow/common/report.tcl $(MACRO_FILES)
+	@$(call stamp,$(FINAL_VARS) $(COMMON_VARS)) $< $(SDC) $(COMMON_INPUTS) flow/common/final.tcl flow/common/report.tcl $(MACRO_FILES)
 $(OUT)/final/final.odb: $(OUT)/final/inputs.sha
 	rm -f $@
 	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/drt/drt.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 FLOW_SDC= $(RUN) $(@D)/final.log $(OPENROAD) flow/common/final.tcl

@@ -70,8 +70,13 @@ CTS_CLUSTER_DIAMETER := 30
 # Signals route on M2 to M5, the tile's top layer. The global router keeps
 # back a quarter of every layer, the platform's own figure. Half of M2 and
 # M3 overflowed in the middle of the tile at 57% utilisation (run 004).
-ROUTE_VARS := LAYER_ADJUSTMENTS CONGESTION_ITERATIONS FILL_CELLS
+ROUTE_VARS := LAYER_ADJUSTMENTS CONGESTION_ITERATIONS
 LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 CONGESTION_ITERATIONS := 10
-FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# FILL
+# Each threshold flavour has its own implant layer, so fill and decaps
+# come in all three flavours.
+FINAL_VARS := FILL_CELLS
+FILL_CELLS := $(foreach flavour,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(flavour)))
 GDS_ALLOW_EMPTY :=

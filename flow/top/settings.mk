@@ -79,7 +79,12 @@ CTS_CLUSTER_DIAMETER := 30
 # ROUTING
 # Signals route on M2 to M7. M8 and M9 carry only the power mesh. The
 # global router keeps back a quarter of every layer, the platform's figure.
-ROUTE_VARS := LAYER_ADJUSTMENTS CONGESTION_ITERATIONS FILL_CELLS
+ROUTE_VARS := LAYER_ADJUSTMENTS CONGESTION_ITERATIONS
 LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 CONGESTION_ITERATIONS := 10
-FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# FILL
+# Each threshold flavour has its own implant layer, so fill and decaps
+# come in all three flavours.
+FINAL_VARS := FILL_CELLS
+FILL_CELLS := $(foreach flavour,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(flavour)))
