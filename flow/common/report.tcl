@@ -16,7 +16,7 @@ set counts {LVT 0 RVT 0 SLVT 0}
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [string match DECAP* [$master getName]]} {
     continue
   }
   incr cells
@@ -33,6 +33,9 @@ set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
 
@@ -46,7 +49,7 @@ puts $handle [format "%-28s %8d" "cells (no taps)" $cells]
 dict for {flavour count} $counts {
   puts $handle [format "%-28s %8d %6.1f %%" "cells $flavour" $count [expr {100.0 * $count / $cells}]]
 }
-puts $handle [format "%-28s %8.1f um2" "cell area (taps included)" $cell_area]
+puts $handle [format "%-28s %8.1f um2" "cell area (taps, no fill)" $cell_area]
 puts $handle [format "%-28s %8.1f um2" "core area" $core_area]
 puts $handle [format "%-28s %8.1f %%" "utilisation" [expr {100.0 * $cell_area / $core_area}]]
 close $handle
