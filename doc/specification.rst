@@ -317,8 +317,9 @@ The die is 1.25:1 with the long side south. Its width is the store band, a
   middle. Scan pins are on the north edge, each tile's above its column.
 
 With the plan's first tile estimate of 126 x 63 um, this gave a die of
-367.5 x 294.0 um and a band of 104.2 um (run 003). With the tile of run 002
-the die grows to about 400 x 320 um.
+367.5 x 294.0 um and a band of 104.2 um (run 003). With the tile's own
+abstract (144.29 x 73.44 um) it is 418.8 x 335.1 um with a band of 119.1 um
+(run 005).
 
 Clocking
 --------
