@@ -15,6 +15,15 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # Global placement leaves some buffers of long nets over the tiles, up to
 # half a tile's height from the nearest row.
 detailed_placement -max_displacement {80 40}
+
+# SECOND REPAIR
+# Legalisation in the crowded band undid part of the setup repair (+20 ps
+# before it, -54.4 ps after it, in the collector's adders), so setup is
+# repaired again on the legal placement and the few changed cells placed.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

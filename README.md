@@ -25,14 +25,13 @@ rows of two, feeder groups in the two channels that the tile rows face.
 
 Figures are from the runs named, on the RTL of commit 2d20dd2 (the tile's
 RTL is unchanged since ed5b07a). Placement figures use ideal clocks. Run
-006 is the sign-off command on the routed tile; run 005 placed the top with
-tile views written at the tile's clock-tree stage, so its paths into the
-tiles are estimates.
+006 is the sign-off command on the routed tile, and run 007 placed the top
+with that tile's views.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile -51.8 ps setup at SS, -31.2 ps hold at FF (routed, sign-off extraction) | 006 |
-| | | top -44.4 ps setup, +5.5 ps hold (placed, ideal clock) | 005 |
+| | | top +22.8 ps setup, +8.8 ps hold (placed, ideal clock) | 007 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | tile bench |
 | tile interval | 48 cycles | 48 cycles | tile bench |
 | sweep time, 128 factors | 1,536 cycles | 1,536 cycles | top bench, workload run |
