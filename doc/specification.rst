@@ -336,19 +336,30 @@ SS. The band's factor and message SRAMs lie up to 190 um from the nearest
 register leaf. ``clk_reg`` has a small tree of its own in the south strip.
 
 A clock gate's clock pin is ahead of its registers by the depth of its own
-subtree, about 160 to 250 ps on the top. The record unit's slot and field
-gates take their enables from the factor stream port, whose budget leaves
-550 ps inside the top, so their enables are the accepted beat's number
-alone (two gates from the port). A slot may thus load a beat that is then
-dropped or abandons the open record; nothing of such a beat is applied,
-and each record loads every slot that it reads before it closes.
+subtree, about 160 to 250 ps on the top, so no clock gate takes its enable
+from a port or from a register across the die.
 
-The four feeders' result buses meet in the band's result register, up to
-about 250 um from the farthest feeder. Each feeder clears its result
-register in the cycle after a beat and throughout reset, so the band merges
-the buses with a plain OR and the feeders' valid bits drive only the band
-register's clock gate. Run 003 found the path from a feeder's valid bit
-through a masked merge 79.5 ps short at SS.
+* The factor stream is registered once at the pins, every cycle and
+  without an enable. The record unit's slot and field gates take their
+  enables from these pin registers (the registered beat's valid bit and
+  number). A slot may thus load a beat that is then dropped or abandons the
+  open record. Nothing of such a beat is applied, and each record loads
+  every slot that it reads before it is applied.
+* The framing and ``fac_ready`` stay on the port, so ``fac_ready`` still
+  falls in the cycle after a record's last beat. The record is applied from
+  the second cycle after that beat, once the slots hold it, and
+  ``record_busy`` covers the cycle between.
+* Each feeder group registers the core reset once, and its clock gate and
+  control registers take the registered copy. The group leaves reset one
+  cycle after the band, while the stores are still being cleared.
+
+The feeders' result buses meet in the band's result register, up to about
+250 um from the farthest feeder. Each feeder clears its result register in
+the cycle after a beat and throughout reset, so the buses merge with a
+plain OR and the feeders' valid bits drive only the band register's clock
+gate. The group nearer the band ORs the far group's bus into its own, so
+each of C12 and C34 brings one result bus to the band. Run 003 found the
+path from a feeder's valid bit through a masked merge 79.5 ps short at SS.
 
 Each tile port has a budget of 600 ps outside the tile and 370 ps inside it,
 of the 970 ps that remain after setup uncertainty. The outside part covers

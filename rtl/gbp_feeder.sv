@@ -30,13 +30,27 @@ module gbp_feeder
   input  logic [1:0][GAUSSIAN_BITS-1:0] res_data,
 
   // RESULT BUS TO THE BAND
+  input  logic [GAUSSIAN_BITS-1:0]      result_chain, // group further along the channel
   output logic                          result_valid,
   output logic [GAUSSIAN_BITS-1:0]      result_data
 );
 
+  // LOCAL RESET
+  // The core reset is registered once in the feeder group, so that the
+  // group's clock gate and registers take it from a register beside them
+  // rather than from the synchroniser across the die: into the result gate,
+  // whose clock runs ahead of its registers', that path missed setup by
+  // 203 ps after the clock tree. The group leaves reset a cycle after the
+  // band, while the stores are still being cleared.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // TILE RESETS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       tile_rst_n <= '0;
     end else begin
       tile_rst_n <= tile_reset_in_n;
@@ -64,7 +78,7 @@ module gbp_feeder
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       op_valid <= '0;
     end else begin
       op_valid <= {2{bus_start}} & addressed;
@@ -79,24 +93,30 @@ module gbp_feeder
   // bits do not fan out over the 288 bits across the floorplan.
   logic                     result_clk;
   logic [GAUSSIAN_BITS-1:0] merged;
+  logic [GAUSSIAN_BITS-1:0] result_hold;
 
   assign merged = ({GAUSSIAN_BITS{res_valid[0]}} & res_data[0])
                 | ({GAUSSIAN_BITS{res_valid[1]}} & res_data[1]);
 
   gbp_clock_gate u_result_gate (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (local_rst_n),
     .enable   (res_valid != 2'b00 || result_valid),
     .scan_en  (scan_en),
     .gated_clk(result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    result_data <= merged;
+    result_hold <= merged;
   end
 
+  // The group nearer the band merges the far group's results into its own
+  // with a plain OR, so that each channel brings one result bus to the band
+  // and not two.
+  assign result_data = result_hold | result_chain;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       result_valid <= 1'b0;
     end else begin
       result_valid <= res_valid != 2'b00;
@@ -112,7 +132,7 @@ module gbp_feeder
       end
       assert (res_valid != 2'b11)
         else $error("feeder: both tiles return results in one cycle");
-      assert (result_valid || result_data == '0)
+      assert (result_valid || result_hold == '0)
         else $error("feeder: result bus not cleared between beats");
     end
   end

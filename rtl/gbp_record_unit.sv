@@ -92,6 +92,7 @@ module gbp_record_unit
   logic       starting;
   logic       open_next;
   logic       apply_start;
+  logic       apply_pending;
 
   assign accept = fac_valid && fac_ready;
   assign tag_kind = fac_data[1:0];
@@ -134,12 +135,50 @@ module gbp_record_unit
     if (!rst_n) begin
       fac_ready <= 1'b0;
     end else begin
-      fac_ready <= init_done && !apply_start && (state == IDLE || state == FINISH)
+      fac_ready <= init_done && !apply_start && !apply_pending && (state == IDLE || state == FINISH)
                 && (open_next || !command_busy_next);
     end
   end
 
-  assign record_busy = open || state != IDLE;
+  // A closed record is applied from the second cycle after its last beat,
+  // once the slots hold that beat (see STREAM PIN REGISTERS).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_pending <= 1'b0;
+    end else begin
+      apply_pending <= apply_start;
+    end
+  end
+
+  assign record_busy = open || apply_pending || state != IDLE;
+
+  // STREAM PIN REGISTERS
+  // Every cycle's beat is registered once before the slots and fields load
+  // from it, so that no path runs from a stream input across the die into a
+  // clock gate, whose clock runs ahead of its registers' by the depth of its
+  // subtree. These registers load every cycle and need no enable, so they
+  // can stand next to the pins. The framing above stays on the port, so
+  // fac_ready still falls in the cycle after a record's last beat, and the
+  // record is applied one cycle later than it was framed.
+  logic                        beat_valid;
+  logic [23:2]                 beat_tag;
+  logic [STREAM_BITS-1:32]     beat_values;
+  logic [1:0]                  beat_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_tag <= fac_data[23:2];
+    beat_values <= fac_data[STREAM_BITS-1:32];
+  end
+
+  assign beat_number = beat_tag[3:2];
 
   // RECORD BUFFER
   logic [SLOT_BITS-1:0]      slot0;
@@ -155,15 +194,16 @@ module gbp_record_unit
   logic                      field_clk;
 
   // Slot j takes every accepted beat numbered j, and the fields every
-  // accepted beat 0, whether or not the beat extends or starts a record. A
-  // beat that does neither is dropped or abandons the open record, so
-  // nothing loaded from it is ever applied, and a record's later beats load
-  // the slots that it reads before it closes. The clock gates' enables thus
-  // come from the port through two gates: with the framing logic in them
-  // they missed setup by 390 ps after the clock tree, since a gate's clock
-  // runs ahead of its registers' by the depth of its subtree.
+  // accepted beat 0, whether or not the beat extends or starts a record, a
+  // cycle after the beat from the pin registers. A beat that does neither is
+  // dropped or abandons the open record, so nothing loaded from it is ever
+  // applied, and a record's later beats load the slots that it reads before
+  // it is applied. The clock gates' enables come from the pin registers
+  // through two gates and no framing logic: taken from the port through the
+  // framing logic they missed setup by 390 ps after the clock tree, and
+  // taken from the port alone by 205 ps.
   for (genvar j = 0; j < 4; j++) begin : g_slot_gate
-    assign slot_load[j] = accept && tag_beat == 2'(j);
+    assign slot_load[j] = beat_valid && beat_number == 2'(j);
 
     gbp_clock_gate u_gate (
       .clk      (clk),
@@ -175,35 +215,35 @@ module gbp_record_unit
   end
 
   always_ff @(posedge slot_clk[0]) begin
-    slot0 <= fac_data[32 +: SLOT_BITS];
+    slot0 <= beat_values[32 +: SLOT_BITS];
   end
 
   always_ff @(posedge slot_clk[1]) begin
-    slot1 <= fac_data[32 +: SLOT_BITS];
+    slot1 <= beat_values[32 +: SLOT_BITS];
   end
 
   always_ff @(posedge slot_clk[2]) begin
-    slot2 <= fac_data[32 +: SLOT_BITS];
+    slot2 <= beat_values[32 +: SLOT_BITS];
   end
 
   always_ff @(posedge slot_clk[3]) begin
-    slot3 <= fac_data[32 +: LAST_SLOT_BITS];
+    slot3 <= beat_values[32 +: LAST_SLOT_BITS];
   end
 
   // Fields of beat 0
   gbp_clock_gate u_field_gate (
     .clk      (clk),
     .rst_n    (1'b1),
-    .enable   (accept && tag_beat == 2'd0),
+    .enable   (beat_valid && beat_number == 2'd0),
     .scan_en  (scan_en),
     .gated_clk(field_clk)
   );
 
   always_ff @(posedge field_clk) begin
-    record_factor <= fac_data[10:4];
-    record_pose_a <= fac_data[16:11];
-    record_pose_b <= fac_data[22:17];
-    record_valid <= fac_data[23];
+    record_factor <= beat_tag[10:4];
+    record_pose_a <= beat_tag[16:11];
+    record_pose_b <= beat_tag[22:17];
+    record_valid <= beat_tag[23];
   end
 
   // STORE IMAGES
@@ -269,7 +309,7 @@ module gbp_record_unit
     state_next = state;
     case (state)
       IDLE: begin
-        if (apply_start) begin
+        if (apply_pending) begin
           case (open_kind)
             KIND_FACTOR: state_next = factor_valid[record_factor] ? FACTOR_HEADER : CLEAR_FIRST;
             KIND_PRIOR:  state_next = PRIOR_FOLD;

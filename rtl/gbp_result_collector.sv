@@ -18,7 +18,7 @@ module gbp_result_collector
 
   // RESULT BUSES FROM THE FEEDERS
   input  logic [3:0]                    feeder_valid,
-  input  logic [3:0][GAUSSIAN_BITS-1:0] feeder_data,
+  input  logic [1:0][GAUSSIAN_BITS-1:0] channel_data, // C12 and C34
 
   // MESSAGE STORE
   output logic                          message_write,
@@ -83,13 +83,9 @@ module gbp_result_collector
   logic [GAUSSIAN_BITS-1:0] result_data;
   logic                     result_clk;
 
-  // Each feeder clears its bus between beats.
-  always_comb begin
-    band_data = '0;
-    for (int i = 0; i < 4; i++) begin
-      band_data = band_data | feeder_data[i];
-    end
-  end
+  // Each feeder clears its bus between beats, and the two groups of a
+  // channel are merged in the channel.
+  assign band_data = channel_data[0] | channel_data[1];
 
   assign band_valid = feeder_valid != 4'd0;
 

@@ -160,7 +160,8 @@ module gbp_top
   logic [5:0]                   dump_belief_row;
 
   logic [3:0]                   feeder_valid;
-  logic [3:0][GAUSSIAN_BITS-1:0] feeder_data;
+  logic [1:0][GAUSSIAN_BITS-1:0] chain_data;
+  logic [1:0][GAUSSIAN_BITS-1:0] channel_data;
   logic [3:0][ROW_BITS-1:0]     feeder_op_data;
   logic [3:0]                   feeder_op_dir;
 
@@ -409,8 +410,9 @@ module gbp_top
     .op_data        (feeder_op_data[0]),
     .res_valid      ({res_valid[2], res_valid[0]}),
     .res_data       ({res_data[2], res_data[0]}),
+    .result_chain   (chain_data[0]),
     .result_valid   (feeder_valid[0]),
-    .result_data    (feeder_data[0])
+    .result_data    (channel_data[0])
   );
 
   assign op_data[0] = feeder_op_data[0];
@@ -439,8 +441,9 @@ module gbp_top
     .op_data        (feeder_op_data[1]),
     .res_valid      ({res_valid[3], res_valid[1]}),
     .res_data       ({res_data[3], res_data[1]}),
+    .result_chain   ('0),
     .result_valid   (feeder_valid[1]),
-    .result_data    (feeder_data[1])
+    .result_data    (chain_data[0])
   );
 
   assign op_data[1] = feeder_op_data[1];
@@ -469,8 +472,9 @@ module gbp_top
     .op_data        (feeder_op_data[2]),
     .res_valid      ({res_valid[6], res_valid[4]}),
     .res_data       ({res_data[6], res_data[4]}),
+    .result_chain   (chain_data[1]),
     .result_valid   (feeder_valid[2]),
-    .result_data    (feeder_data[2])
+    .result_data    (channel_data[1])
   );
 
   assign op_data[4] = feeder_op_data[2];
@@ -499,8 +503,9 @@ module gbp_top
     .op_data        (feeder_op_data[3]),
     .res_valid      ({res_valid[7], res_valid[5]}),
     .res_data       ({res_data[7], res_data[5]}),
+    .result_chain   ('0),
     .result_valid   (feeder_valid[3]),
-    .result_data    (feeder_data[3])
+    .result_data    (chain_data[1])
   );
 
   assign op_data[5] = feeder_op_data[3];
@@ -632,7 +637,7 @@ module gbp_top
     .history_row        (history_row),
     .history_destination(history_destination),
     .feeder_valid       (feeder_valid),
-    .feeder_data        (feeder_data),
+    .channel_data       (channel_data),
     .message_write      (collector_message_write),
     .message_row        (collector_message_row),
     .message_data       (collector_message_data),
