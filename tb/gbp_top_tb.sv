@@ -27,6 +27,7 @@ module gbp_top_tb;
   localparam int MAX_DUMP_BEATS = 2048;
   localparam int DUMP_BEATS = 2 * NUM_POSES;
   localparam int ZERO_DUMP = 100000;          // a dump of a cleared belief store, built here
+  localparam int BUILT_DUMP = 100001;         // a dump of the beliefs in built_belief
   localparam int OP_END = 0;
   localparam int OP_BEAT = 1;
   localparam int OP_WRITE = 2;
@@ -243,6 +244,7 @@ module gbp_top_tb;
 
   // BELIEF STREAM SINK
   logic [STREAM_BITS-1:0] dump_mem [0:MAX_DUMP_BEATS-1];
+  logic [31:0] built_belief [NUM_POSES][9];
   int     sink_ready_percent = 100;
   int     sink_dump = -1;                   // dump being received, -1 when none is expected
   int     sink_beat = 0;
@@ -262,6 +264,13 @@ module gbp_top_tb;
   function automatic logic [STREAM_BITS-1:0] expected_beat(input int dump, input int beat);
     if (dump == ZERO_DUMP) begin
       return STREAM_BITS'((beat / 2) | ((beat % 2) << 6));
+    end
+    if (dump == BUILT_DUMP) begin
+      logic [STREAM_BITS-1:0] data = STREAM_BITS'((beat / 2) | ((beat % 2) << 6));
+      for (int i = 0; i < 7 && 7 * (beat % 2) + i < 9; i++) begin
+        data[32*i+32 +: 32] = built_belief[beat / 2][7 * (beat % 2) + i];
+      end
+      return data;
     end
     return dump_mem[DUMP_BEATS * dump + beat];
   endfunction
@@ -791,6 +800,163 @@ module gbp_top_tb;
     return -1;
   endfunction
 
+  // DIRECTED SUMS
+  // The belief adder computes c + a as FMS(a, -1, c), so its product is a
+  // times one and sits at bits 46 to 23 of the 74-bit window. A sum's leading
+  // one can therefore only fall from bit 22 up to bit 73. The sums below put
+  // it at each of those bits, mostly with nothing below it, so that every
+  // node of the normalizer's leading-zero tree that a sum can reach decides
+  // at least one result in every lane.
+  localparam int DIRECTED_SUMS = 61;
+  localparam int DIRECTED_POSES = (DIRECTED_SUMS + 2) / 3;
+
+  function automatic void directed_operands(input int index, output logic [31:0] belief, output logic [31:0] prior);
+    int shift;
+    belief = FP_ONE;
+    prior = 32'h0;
+    if (index < 23) begin
+      // (1 + 2^-j) - 1 cancels to the single bit 46 - j
+      belief = FP_ONE | (32'd1 << (22 - index));
+      prior = FP_MINUS_ONE;
+    end else if (index == 23) begin
+      // (2 - 2^-23) - 2 leaves bit 22 alone
+      belief = 32'h3FFF_FFFF;
+      prior = 32'hC000_0000;
+    end else if (index == 24) begin
+      // 2 - 1 leaves bit 46 alone
+      belief = 32'h4000_0000;
+      prior = FP_MINUS_ONE;
+    end else if (index < 49) begin
+      // (2 - 2^-t) + 2^-t carries into the single bit 47 + t
+      shift = index - 25;
+      belief = FP_ONE | 32'((1 << 23) - (1 << (23 - shift)));
+      prior = {1'b0, 8'(127 - shift), 23'd0};
+    end else if (index < 59) begin
+      // 1 + 2^-j and 1 - 2^-j for j = 24 to 28, rounded, up to the top bit
+      shift = 24 + (index - 49) / 2;
+      prior = {1'((index - 49) % 2), 8'(127 - shift), 23'd0};
+    end else if (index < DIRECTED_SUMS) begin
+      // a zero prior value still passes the product tree with a hidden one
+      prior = (index == 59) ? 32'h0 : FP_MINUS_ZERO;
+    end else begin
+      belief = 32'h0;
+    end
+  endfunction
+
+  // The lanes take the same sums at other signs and scales.
+  function automatic logic [31:0] lane_scaled(input logic [31:0] value, input int lane);
+    logic [31:0] scaled = value ^ {lane[0], 31'd0};
+    if (value[30:23] != 8'd0) scaled[30:23] = value[30:23] + 8'(2 * lane) - 8'd2;
+    return scaled;
+  endfunction
+
+  // Correctly rounded c + a for finite values, with the specification's
+  // zero rules. Zero and subnormal inputs read as zeros.
+  function automatic logic [31:0] rounded_sum(input logic [31:0] c, input logic [31:0] a);
+    logic [31:0] larger;
+    logic [31:0] smaller;
+    logic [89:0] larger_value;
+    logic [89:0] smaller_value;
+    logic [89:0] magnitude;
+    logic [24:0] significand;
+    logic        sign;
+    logic        round_bit;
+    logic        sticky;
+    int          distance;
+    int          lead;
+    int          shift;
+    int          exponent;
+
+    if (c[30:23] == 8'd0 && a[30:23] == 8'd0) return {c[31] & a[31], 31'd0};
+    if (a[30:23] == 8'd0) return c;
+    if (c[30:23] == 8'd0) return a;
+
+    // align both on the larger exponent, 62 bits above the sticky bit
+    larger = (c[30:23] >= a[30:23]) ? c : a;
+    smaller = (c[30:23] >= a[30:23]) ? a : c;
+    distance = int'(larger[30:23]) - int'(smaller[30:23]);
+    larger_value = 90'({1'b1, larger[22:0]}) << 62;
+    smaller_value = (distance <= 62) ? 90'({1'b1, smaller[22:0]}) << (62 - distance) : 90'd1;
+    if (larger[31] == smaller[31]) begin
+      magnitude = larger_value + smaller_value;
+      sign = larger[31];
+    end else if (larger_value >= smaller_value) begin
+      magnitude = larger_value - smaller_value;
+      sign = larger[31];
+    end else begin
+      magnitude = smaller_value - larger_value;
+      sign = smaller[31];
+    end
+    if (magnitude == '0) return 32'h0000_0000;
+
+    // round to nearest even on 24 bits
+    lead = 0;
+    for (int k = 0; k < 90; k++) if (magnitude[k]) lead = k;
+    shift = lead - 23;
+    exponent = int'(larger[30:23]) + lead - 85;
+    if (shift <= 0) begin
+      significand = 25'(magnitude << -shift);
+      round_bit = 1'b0;
+      sticky = 1'b0;
+    end else begin
+      significand = 25'(magnitude >> shift);
+      round_bit = magnitude[shift-1];
+      sticky = (magnitude & ((90'd1 << (shift - 1)) - 90'd1)) != '0;
+    end
+    if (round_bit && (sticky || significand[0])) significand = significand + 25'd1;
+    if (significand[24]) begin
+      significand = significand >> 1;
+      exponent++;
+    end
+    if (exponent <= 0) return {sign, 31'd0};
+    if (exponent >= 255) return {sign, 8'hFF, 23'd0};
+    return {sign, 8'(exponent), significand[22:0]};
+  endfunction
+
+  task automatic push_record(input logic [1:0] kind, input int pose, input logic [31:0] values [9]);
+    for (int beat = 0; beat < 2; beat++) begin
+      logic [STREAM_BITS-1:0] data = '0;
+      data[1:0] = kind;
+      data[3:2] = 2'(beat);
+      data[16:11] = 6'(pose);
+      for (int i = 0; i < 7 && 7 * beat + i < 9; i++) data[32*i+32 +: 32] = values[7 * beat + i];
+      push_beat(data);
+    end
+  endtask
+
+  // A pose record sets each belief and a prior record adds to it. The first
+  // poses take the belief as c and the prior as a, and the next ones the same
+  // sums with the two exchanged, so the addend also sits below the product.
+  task automatic test_directed_sums();
+    logic [31:0] belief_values [9];
+    logic [31:0] prior_values [9];
+    logic [31:0] belief;
+    logic [31:0] prior;
+    for (int p = 0; p < NUM_POSES; p++) begin
+      for (int i = 0; i < 9; i++) built_belief[p][i] = 32'h0;
+    end
+    for (int p = 0; p < 2 * DIRECTED_POSES; p++) begin
+      for (int i = 0; i < 9; i++) begin
+        directed_operands(3 * (p % DIRECTED_POSES) + i / 3, belief, prior);
+        belief = lane_scaled(belief, i % 3);
+        prior = lane_scaled(prior, i % 3);
+        belief_values[i] = (p < DIRECTED_POSES) ? belief : prior;
+        prior_values[i] = (p < DIRECTED_POSES) ? prior : belief;
+        built_belief[p][i] = rounded_sum(belief_values[i], prior_values[i]);
+      end
+      push_record(2'd2, p, belief_values);
+      push_record(2'd1, p, prior_values);
+    end
+    wait_stream_empty();
+    wait_idle();
+    reg_expect(ADDRESS_RECORDS, 32'(4 * DIRECTED_POSES), "RECORDS after the directed sums");
+    arm_dump(BUILT_DUMP);
+    reg_write(ADDRESS_CTRL, 32'h2);
+    wait_idle();
+    wait_dump_done(20000);
+    $display("directed sums: %0d sums in each adder lane, dump checked", 6 * DIRECTED_POSES);
+  endtask
+
   // START-UP
   task automatic power_up();
     rst_core_n = 1'b0;
@@ -852,6 +1018,7 @@ module gbp_top_tb;
       play_scenario(names[n]);
       reset_all();
     end
+    test_directed_sums();
   endtask
 
   // Eight copies of each case in consecutive slots, one on every tile.
