@@ -32,11 +32,13 @@ stamp = python3 flow/common/stamp.py $@ '$(call values,$(1))'
 
 COMMON_INPUTS := flow/common/open.tcl flow/common/libraries.tcl flow/common/session.py
 
-# A level may replace the synthesis, placement and clock tree scripts, and
-# lists its macros' views in MACRO_FILES.
+# A level may replace the synthesis, global placement, placement, clock tree
+# and global route scripts, and lists its macros' views in MACRO_FILES.
 SYNTH_SCRIPT ?= flow/common/synth.tcl
+GPL_SCRIPT ?= flow/common/gpl.tcl
 PLACE_SCRIPT ?= flow/common/place.tcl
 CTS_SCRIPT ?= flow/common/cts.tcl
+GRT_SCRIPT ?= flow/common/grt.tcl
 MACRO_FILES ?=
 export MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL
 
@@ -77,10 +79,10 @@ $(OUT)/pdn/pdn.odb: $(OUT)/pdn/inputs.sha
 # every name in the constraints matched, macros legal and supplies joined.
 gpl: $(OUT)/gpl/gpl.odb
 $(OUT)/gpl/inputs.sha: $(OUT)/pdn/pdn.odb FORCE
-	@$(call stamp,$(GPL_VARS) $(SCAN_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/gpl.tcl flow/common/scan_stitch.py flow/common/checks.tcl $(MACRO_FILES)
+	@$(call stamp,$(GPL_VARS) $(SCAN_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) $(GPL_SCRIPT) flow/common/scan_stitch.py flow/common/checks.tcl $(MACRO_FILES)
 $(OUT)/gpl/gpl.odb: $(OUT)/gpl/inputs.sha
 	rm -f $@
-	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/pdn/pdn.odb STAGE_TIMING=1 $(RUN) $(@D)/global.log $(OPENROAD) flow/common/gpl.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/pdn/pdn.odb STAGE_TIMING=1 $(RUN) $(@D)/global.log $(OPENROAD) $(GPL_SCRIPT)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/global.odb STAGE_TIMING=0 $(RUN) $(@D)/stitch.log $(PYTHON_OPENROAD) flow/common/scan_stitch.py
 	STAGE_DIR=$(@D) STAGE_INPUT=$@ STAGE_TIMING=1 CHECK_LEGAL=0 $(RUN) $(@D)/checks.log $(OPENROAD) flow/common/checks.tcl || { rm -f $@; exit 1; }
 
@@ -104,21 +106,18 @@ $(OUT)/cts/cts.odb: $(OUT)/cts/inputs.sha
 # GLOBAL ROUTE AND REPAIR
 grt: $(OUT)/grt/grt.odb
 $(OUT)/grt/inputs.sha: $(OUT)/cts/cts.odb FORCE
-	@$(call stamp,$(ROUTE_VARS) $(CTS_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/grt.tcl flow/common/report.tcl $(MACRO_FILES)
+	@$(call stamp,$(ROUTE_VARS) $(CTS_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) $(GRT_SCRIPT) flow/common/report.tcl $(MACRO_FILES)
 $(OUT)/grt/grt.odb: $(OUT)/grt/inputs.sha
 	rm -f $@
-	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/cts/cts.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 $(RUN) $(@D)/grt.log $(OPENROAD) flow/common/grt.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/cts/cts.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 $(RUN) $(@D)/grt.log $(OPENROAD) $(GRT_SCRIPT)
 
 # DETAILED ROUTE
-# A level may give the route before detailed routing its own layer
-# adjustments (DRT_LAYER_ADJUSTMENTS, listed in DRT_VARS).
 drt: $(OUT)/drt/drt.odb
 $(OUT)/drt/inputs.sha: $(OUT)/grt/grt.odb FORCE
-	@$(call stamp,$(ROUTE_VARS) $(DRT_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) flow/common/drt.tcl $(MACRO_FILES)
+	@$(call stamp,$(ROUTE_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) flow/common/drt.tcl $(MACRO_FILES)
 $(OUT)/drt/drt.odb: $(OUT)/drt/inputs.sha
 	rm -f $@
-	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/grt/grt.odb STAGE_TIMING=0 LAYER_ADJUSTMENTS='$(or $(DRT_LAYER_ADJUSTMENTS),$(LAYER_ADJUSTMENTS))' \
-	  $(RUN) $(@D)/drt.log $(OPENROAD) flow/common/drt.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/grt/grt.odb STAGE_TIMING=0 $(RUN) $(@D)/drt.log $(OPENROAD) flow/common/drt.tcl
 
 # REPAIR ON EXTRACTED WIRES
 # The routed database is extracted and repaired, and the changed nets are

@@ -251,6 +251,95 @@ for column, keys in over_column.items():
 tcl(f"tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R"
     f" -halo_width_x {HALO} -halo_width_y {HALO}")
 
+# FEEDER REGISTERS
+# Each feeder register stands in its channel at the tile pins that it
+# drives or reads, which lie at the same x on both facing tiles. Left to the
+# timing-driven placer, about 40% of them gathered at the channel mouths and
+# in the band, and their 512-bit operand and 288-bit result wires then ran
+# along the channels and over the tiles, where only M6 carries horizontal
+# routes (run 009: 7,277 overflowing gcell edges). They are fixed here for
+# global placement and released for repair and legalisation.
+def channel_registers(term):
+    """The registers that a tile pin's net reaches through at most two gates."""
+    found = set()
+    frontier = [(term, 0)]
+    while frontier:
+        iterm, depth = frontier.pop()
+        net = iterm.getNet()
+        if net is None or depth > 2:
+            continue
+        for other in net.getITerms():
+            inst = other.getInst()
+            if other == iterm or inst.getMaster().isBlock():
+                continue
+            if iterm.isOutputSignal() != other.isInputSignal():
+                continue
+            if inst.getMaster().isSequential():
+                found.add(inst)
+                continue
+            outward = iterm.isOutputSignal()
+            for pin in inst.getITerms():
+                if pin.getSigType() in ("POWER", "GROUND"):
+                    continue
+                if (pin.isOutputSignal() and outward) or (pin.isInputSignal() and not outward):
+                    frontier.append((pin, depth + 1))
+    return found
+
+
+occupied = {}
+for row in block.getRows():
+    occupied[row.getBBox().yMin()] = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() or not inst.isPlaced():
+        continue
+    box = inst.getBBox()
+    for y in occupied:
+        if box.yMin() <= y < box.yMax():
+            occupied[y].append((box.xMin(), box.xMax()))
+
+feeder_count = 0
+for first in (0, 1, 4, 5):
+    south, north = tiles[first], tiles[first + 2]
+    low = south.getBBox().yMax() + to_dbu(HALO)
+    high = north.getBBox().yMin() - to_dbu(HALO)
+    middle = (low + high) // 2
+    rows = sorted((y for y in occupied if low <= y and y + row_height <= high), key=lambda y: abs(y + row_height // 2 - middle))
+    orient = {row.getBBox().yMin(): row.getOrient() for row in block.getRows()}
+    targets = {}
+    for inst in (south, north):
+        for iterm in inst.getITerms():
+            if not re.match(r"(op|res)_", iterm.getMTerm().getName()):
+                continue
+            box = iterm.getBBox()
+            for register in channel_registers(iterm):
+                targets.setdefault(register, []).append((box.xMin() + box.xMax()) // 2)
+    cursor = {y: south.getBBox().xMin() for y in rows}
+    for register, xs in sorted(targets.items(), key=lambda item: sum(item[1]) / len(item[1])):
+        width = register.getMaster().getWidth()
+        target = snap_down(sum(xs) // len(xs) - width // 2, site_width, core_x)
+        best = None
+        for rank, y in enumerate(rows):
+            x = max(target, cursor[y])
+            moved = True
+            while moved:
+                moved = False
+                for left, right in occupied[y]:
+                    if x < right and left < x + width:
+                        x = snap_up(right, site_width, core_x)
+                        moved = True
+            cost = abs(x - target) + rank * row_height
+            if best is None or cost < best[0]:
+                best = (cost, x, y)
+        _, x, y = best
+        register.setOrient(orient[y])
+        register.setLocation(x, y)
+        register.setPlacementStatus("FIRM")
+        cursor[y] = x + width
+        feeder_count += 1
+    print(f"floorplan: {len(targets)} feeder registers fixed in the channel of u_tile{first} and u_tile{first + 2}")
+if feeder_count == 0:
+    sys.exit("floorplan: no feeder registers found at the tile pins")
+
 # REPORT
 print(f"floorplan: die {to_um(die_width):.3f} x {to_um(die_height):.3f} um,"
       f" core {to_um(core_width):.3f} x {to_um(core_top - core_y):.3f} um")

@@ -1,6 +1,16 @@
 source flow/common/open.tcl
 estimate_parasitics -placement
 
+# FEEDER REGISTERS
+# The floorplan fixed them at their tile pins for global placement. Repair
+# may resize them and legalisation move them.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] eq "FIRM" && [$master isSequential] && ![$master isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 

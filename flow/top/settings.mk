@@ -6,6 +6,8 @@ SYNTH_SCRIPT := flow/top/synth.tcl
 FLOORPLAN_SCRIPT := flow/top/floorplan.py
 PDN_SCRIPT := flow/top/pdn.tcl
 PLACE_SCRIPT := flow/top/place.tcl
+GPL_SCRIPT := flow/top/gpl.tcl
+GRT_SCRIPT := flow/top/grt.tcl
 CTS_SCRIPT := flow/top/cts.tcl
 
 # MACROS
@@ -56,7 +58,7 @@ FLOORPLAN_VARS :=
 PDN_VARS :=
 
 # GLOBAL PLACEMENT
-GPL_VARS := PLACE_DENSITY DONT_USE LAYER_ADJUSTMENTS
+GPL_VARS := PLACE_DENSITY DONT_USE
 PLACE_DENSITY := 0.60
 DONT_USE := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
 
@@ -87,19 +89,15 @@ CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 30
 
 # ROUTING
-# Signals route on M2 to M7. M8 and M9 carry only the power mesh. The
-# global router keeps back a quarter of every layer, the platform's figure.
+# Signals route on M2 to M7. M8 and M9 carry only the power mesh. Over the
+# tiles only M6 carries horizontal routes, and the band's buses turn east
+# there. M6 and M7 hold long wires with few vias down, so the global router
+# keeps back a tenth of them and a quarter of the layers below. On the
+# database of run 009 that cut the overflow of the first global route from
+# 7,277 to 2,763 tracks.
 ROUTE_VARS := LAYER_ADJUSTMENTS CONGESTION_ITERATIONS
-LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
 CONGESTION_ITERATIONS := 10
-# The global route of the repaired top (run 009) overflowed 6,459
-# horizontal gcell edges, by one track in most, nearly all over the west
-# tiles' western thirds next to the channel mouths, where the band's buses
-# turn east over the tiles on M6. M6 and M7 carry long bus wires there with
-# few vias down, so the route before detailed routing holds back a tenth
-# of them instead of a quarter.
-DRT_VARS := DRT_LAYER_ADJUSTMENTS
-DRT_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
 
 # REPAIR ON EXTRACTED WIRES
 # Slew is repaired to 10% inside the limit, and setup and hold to 10 ps, on
