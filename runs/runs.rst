@@ -16,4 +16,5 @@ run level stage reached      WNS    TNS    hold  overflow DRC area um2 record
 007 top   detailed placement +22.8  0      +8.8  n/a      n/a 106,666  007_top_placement_final_views
 008 tile  sign-off run       -95.4  -2269  +9.5  0        0   5,960    008_tile_eco
 009 top   clock tree         -205.4 -19527 +6.7  7,277    n/a 107,926  009_top_clock_tree
+010 top   clock tree         -101.3 -13657 +9.1  1,137    n/a 107,824  010_top_route
 === ===== ================== ====== ====== ===== ======== === ======== =============================

@@ -78,6 +78,10 @@ CONGESTION_ITERATIONS := 10
 # Slew is repaired to 10% inside the limit, and setup and hold to 10 ps, on
 # the routed database's own extraction. Hold repair may use the kit's delay
 # cells, which the rest of the flow leaves out with the other weak cells.
+# With plain buffers instead, on run 008's routed tile, the repair changed
+# 2,004 cells rather than 962, and the new detailed route still had 13,551
+# violations after its fifth pass (176 with the delay cells), so it was
+# stopped.
 ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS
 ECO_SLEW_MARGIN := 10
 ECO_SETUP_MARGIN := 10

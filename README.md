@@ -12,46 +12,51 @@ ten SRAMs, schedules the messages and folds the results into the beliefs.
 repaired, filled and extracted layout with GDS and hand-off views, and its
 whole sign-off run (run 008) passes every check but slack and slew: setup
 misses by 95.4 ps at SS (84 endpoints), hold passes at every corner, and 96
-pins exceed the slew limit at SS. The top has its clock tree (run 009) but
-misses setup by 205.4 ps on the factor stream's port paths, and its first
-global route overflows next to the tiles' channel mouths; it has no detailed
-route, GDS or sign-off run yet. RTL freeze is not declared: run 009 calls for
-a register stage at the factor stream pins. Every open item stands in
-`signoff/pending` with its figure.
+pins exceed the slew limit at SS. The top (run 010, on the RTL of commit
+3e23e46, which registers the factor stream at the pins) is placed with its
+feeder registers at the tile pins and has its clock tree: setup misses by
+101.3 ps at SS after the tree, on a chain input that only the flow's
+constraints time across clocks, and by 77.7 ps on the belief stream's
+ready input. Its global route overflows 1,137 tracks (7,277 in run 009) and
+its first detailed route was still running when this was written; it has
+no GDS or sign-off run yet. RTL freeze is not declared, since the top has
+no routed timing yet. Every open item stands in `signoff/pending` with its
+figure.
 
-![Top after its clock tree](runs/images/009_top_cts.png)
+![Top after its clock tree](runs/images/010_top_cts.png)
 
-The top after its clock tree (run 009): the SRAM band on the west, eight
-tiles in four rows of two, feeder groups in the two channels that the tile
-rows face. Flops are blue, clock gates and clock buffers green.
+The top after its clock tree (run 010): the SRAM band on the west, eight
+tiles in four rows of two, and the feeder registers in rows along the two
+channels that the tile rows face. Flops are blue, clock gates and clock
+buffers green.
 
 ## Targets and results
 
-Figures are from the runs named. Runs 008 and 009 are on the RTL of commit
-ab692c9 (the tile's RTL is unchanged since ed5b07a; run 008 was built from
-8a14e3d, whose tile RTL is the same). Run 008 is the sign-off command on the
-routed, repaired tile; runs 007 and earlier are on older top RTL.
+Figures are from the runs named. Run 010 is on the RTL of commit 3e23e46
+and the flow of 41c2eea. The tile's RTL is unchanged since ed5b07a, and run
+008, built from 8a14e3d, is the sign-off command on the routed, repaired
+tile. Runs 009 and earlier are on older top RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile -95.4 ps setup at SS, +9.5 ps hold at FF (routed, sign-off extraction) | 008 |
-| | | top -205.4 ps setup at SS, +6.7 ps hold at FF (clock tree, placement estimates) | 009 |
+| | | top -101.3 ps setup at SS, +9.1 ps hold at FF (clock tree, placement estimates) | 010 |
 | slew | 320 ps | tile 96 pins over at SS, worst 392 ps | 008 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 008 |
 | tile interval | 48 cycles | 48 cycles | 008 |
 | sweep time, 128 factors | 1,536 cycles | 1,536 cycles | top bench, workload run |
 | stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 793 to 912 ps (routed, extracted) | 008 |
 | tile utilisation | 58%, routed | 59.0% (5,959.5 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 008 |
-| SLVT share | at most 35% a level | tile 8.2%, top 0% | 008, 009 |
-| scan chains | at most 700 flops | tile 16 chains of 301 or 302, top 24 of at most 385 | 008, 005 |
-| top outline | 1.25:1, long side south | 418.8 x 335.1 um | 009 |
-| channels | at most 10 um | 9.99 um | 009 |
+| SLVT share | at most 35% a level | tile 8.2%, top 0% | 008, 010 |
+| scan chains | at most 700 flops | tile 16 chains of 301 or 302; top 24 of at most 396, shifted through with the tiles' 128 (47,764 flops) | 008, 010 |
+| top outline | 1.25:1, long side south | 418.8 x 335.1 um | 010 |
+| channels | at most 10 um | 9.99 um | 010 |
 | static IR drop | 1% tile, 2% top | tile 0.24%; top not analysed | 008 |
 | routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top not routed | 008 |
 | clock skew | sign-off's limits | tile 79.4 ps, port skew 43.7 ps | 008 |
 | power | | tile 10.09 mW in the tile bench's run | 008 |
-| mutants | 26 of 30, 14 of 20 in control | tile 27/30 and 15/20, top 29/30 and 20/20 | 008, CI |
-| coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.9% and 99.4% | 008, CI |
+| mutants | 26 of 30, 14 of 20 in control | tile 27/30 and 15/20, top 29/30 and 20/20 | 008, bench on c30ee4a |
+| coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.85% and 99.38% | 008, bench on c30ee4a |
 
 ## Layout of the repository
 
@@ -95,7 +100,8 @@ counts as signed off.
 
 Each level runs the stages synth, scan, floorplan, pdn, gpl, place, cts,
 grt, drt, eco (repair on the routed database's own extraction and a new
-detailed route; the top skips it for now), final, gds and views.
+detailed route; the top skips it for now), final, gds and views. The top
+is not repaired on its global routes.
 
 `build/` may be a link to a folder elsewhere. Each flow stage is redone only
 when the hash of its inputs changes.
