@@ -126,10 +126,26 @@ Detailed route
 --------------
 
 The detailed route (``make top-drt``, 8 threads) reran the global route
-and started at 18:25 by the stage log. Its first pass left 31,454
-violations, against 25,526 in the tile's first pass of run 008, and took
-about 40 minutes. The route was still running when this record was
-committed; its end, the extraction, GDS and the sign-off run of the top
+and began its passes at 18:25 by the stage log. Violations after each
+pass, from ``build/gbp_top/drt/drt.log``::
+
+  31,454  7,147  5,628  850  203  132  124  103  99  94  90  90  86
+      86     85     85   85  130  119  112  111  107  104  96  94  138
+
+The first pass took about 40 minutes and the later ones one or two each.
+After the tenth pass the count stopped falling. All 111 violations of the
+twentieth pass's report (``drc.rpt-20.rpt``) lie along the south edge of
+row 4 (u_tile6 and u_tile7, y = 255.3 um): metal spacing and shorts on M5
+and M6 between the tiles' operand and result pin nets and VSS or VDD.
+The top's M6 grid puts a VSS strap at y = 255.249 to 255.537 um and a VDD
+strap at 255.633 to 255.921 um, across the row's pin edge at 255.42 um,
+which covers the pins' access from above there. That cause is read from
+the positions alone and was not traced in the router. The other pin
+edges lie 0.3 um (row 3) to 1.7 um from the nearest strap. The next
+floorplan must keep the straps off every tile pin edge.
+
+The route was still running at its 26th pass when this record was
+committed. Its end, the extraction, GDS and the sign-off run of the top
 are not part of this record.
 
 Not checked

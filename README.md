@@ -17,9 +17,11 @@ pins exceed the slew limit at SS. The top (run 010, on the RTL of commit
 feeder registers at the tile pins and has its clock tree: setup misses by
 101.3 ps at SS after the tree, on a chain input that only the flow's
 constraints time across clocks, and by 77.7 ps on the belief stream's
-ready input. Its global route overflows 1,137 tracks (7,277 in run 009) and
-its first detailed route was still running when this was written; it has
-no GDS or sign-off run yet. RTL freeze is not declared, since the top has
+ready input. Its global route overflows 1,137 tracks (7,277 in run 009).
+Its first detailed route came down to about 85 to 140 violations, all on
+the pin edge of the north tile row, which two straps of the top's M6 grid
+cover, and was still running when this was written. The top has no GDS
+or sign-off run yet. RTL freeze is not declared, since the top has
 no routed timing yet. Every open item stands in `signoff/pending` with its
 figure.
 
