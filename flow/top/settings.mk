@@ -111,12 +111,11 @@ CONGESTION_ITERATIONS := 10
 # Slew is repaired to 10% inside the limit, and setup and hold to 10 ps, on
 # the routed database's own extraction. Hold repair uses plain buffers: on
 # the tile a delay cell (HB4xp67) placed away from its load cost an input
-# path 195 ps at SS.
-# The top's first route misses setup by about 200 ps on the stream ports,
-# which no repair closes, and the stage's second detailed route would take
-# about 40 minutes: it is skipped until the stream ports are registered.
+# path 195 ps at SS. On run 011's routed top, in a scratch session, the
+# repair took setup at SS from -603.8 ps to -24.3 ps and hold at FF from
+# -250.5 ps to -110.1 ps (RSZ-0064 after 454 hold buffers) in 16 minutes.
 ECO_VARS := ECO_SKIP ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS
-ECO_SKIP := 1
+ECO_SKIP := 0
 ECO_SLEW_MARGIN := 10
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
