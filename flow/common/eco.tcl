@@ -70,12 +70,17 @@ foreach net [$block getNets] {
 
 # REPAIR
 # The global router's incremental mode follows the changes, so that the
-# changed nets get new guides. Nets whose wires are kept stay on their
-# extracted parasitics.
+# changed nets get new guides and are estimated on them. Nets whose wires
+# are kept stay on their extracted parasitics. With ECO_GUIDES = fresh
+# (below) there is no incremental mode, and changed nets are estimated
+# from their placement.
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+set fresh_guides [expr {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) eq "fresh"}]
+if {!$fresh_guides} {
+  global_route -start_incremental
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -140,8 +145,16 @@ close $handle
 
 # GUIDES
 # The incremental global route gives the changed nets new guides and keeps
-# every other net's.
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+# every other net's. A level whose global route overflows sets
+# ECO_GUIDES = fresh: there the incremental route's maze passes had not
+# ended after 25 minutes (run 011's repaired top, in a scratch session), so
+# the whole design is routed globally again, as in the global-route stage.
+if {$fresh_guides} {
+  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
+    -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+}
 
 # DETAILED ROUTE
 # Every signal wire is routed again from its guide. With the old wires kept,

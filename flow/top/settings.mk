@@ -114,8 +114,11 @@ CONGESTION_ITERATIONS := 10
 # path 195 ps at SS. On run 011's routed top, in a scratch session, the
 # repair took setup at SS from -603.8 ps to -24.3 ps and hold at FF from
 # -250.5 ps to -110.1 ps (RSZ-0064 after 454 hold buffers) in 16 minutes.
-ECO_VARS := ECO_SKIP ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS
+# The top's global route overflows, so the changed nets do not get their
+# guides by an incremental route: the whole top is routed globally again.
+ECO_VARS := ECO_SKIP ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_GUIDES CONGESTION_ITERATIONS
 ECO_SKIP := 0
+ECO_GUIDES := fresh
 ECO_SLEW_MARGIN := 10
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
