@@ -2,7 +2,11 @@ Runs
 ====
 
 One row a run. Slack is in ps at the slow corner for setup and the fast
-corner for hold, with ideal clocks before the tree.
+corner for hold, with ideal clocks before the tree. DRC n/a: not judged by
+the sign-off command in that run. The layout pictures in images/ are drawn
+by flow/common/picture.py from the database that each record names.
+
+RTL freeze is declared at commit 3e23e46, with run 012 (see the README).
 
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
@@ -18,4 +22,5 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 009 top   clock tree         -205.4 -19527  +6.7   7,277    n/a 107,926  009_top_clock_tree
 010 top   clock tree         -101.3 -13657  +9.1   1,137    n/a 107,824  010_top_route
 011 top   sign-off run       -603.8 -166500 -255.0 1,332    0   107,678  011_top_signoff
+012 top   sign-off run       -452.3 -96380  -23.2  1,150    n/a 108,380  012_top_eco
 === ===== ================== ====== ======= ====== ======== === ======== =============================

@@ -12,62 +12,80 @@ ten SRAMs, schedules the messages and folds the results into the beliefs.
 repaired, filled and extracted layout with GDS and hand-off views, and its
 whole sign-off run (run 008) passes every check but slack and slew: setup
 misses by 95.4 ps at SS (84 endpoints), hold passes at every corner, and 96
-pins exceed the slew limit at SS. The top (run 011, on the RTL of commit
-3e23e46 and the flow of commit 0ad4092) is routed without a
-detailed-route violation, filled and extracted, and has its GDS. Its
-second whole sign-off run passes 24 groups, among them gate-level
-simulation, equivalence, structure, crossings, DRC (on the windows that
-it draws), LVS by connectivity, routing, the power grid and static IR
-drop (1.24%), power, corners and parasitics. Its exceptions check failed
-on one shift-mode exception without a reason of its own, mended since and
-passed in a partial run. It is open on slack, clocks and electrical, and
-on levels (the tile's own run is open): the top is
-not yet repaired on its routes, so setup misses by 603.8 ps at SS and
-hold by 279.5 ps, mostly because the tree builder clocks the feeder
-groups' gated registers about 340 ps after the band's, and one tie cell
-drives 1,059 inputs. The flow of commit a2b4345 splits the tie cells
-and narrows the tree builder's macro clusters, but has not run in the
-build yet. RTL freeze is not declared: the routed top's worst paths come
-from its clock tree and the missing repair, not from the RTL, but that
-wants a repaired route to confirm. Every open item stands in
-`signoff/pending` with its figure.
+pins exceed the slew limit at SS. The top (run 012, on the RTL of commit
+3e23e46 and the flow of commit dc1c39a) is now repaired on its routed
+extraction and routed again without a detailed-route violation, filled and
+extracted, with its GDS. A partial sign-off run on it (every group that
+judges the layout but DRC) passes 17 groups, among them gate-level
+simulation, equivalence, structure, crossings, LVS by connectivity,
+routing, the power grid and static IR drop (1.11%), power and the timing
+constraints' checks. It is open on slack (setup -452.3 ps at SS, hold
+-23.2 ps at FF, and -171.5 ps of shift-mode output hold on scan_out[23]),
+clocks (port skew 121.7 ps against 50 ps, clock slew 219.0 ps against 60
+ps), electrical (311 pins over the slew limit at SS) and levels (the
+tile's own run is open). The clock tree sets most of what is open: the
+tree builder balances the clock gates' registers on placement estimates,
+and the feeder groups' clock nets in the crowded channels come out up to
+a few hundred picoseconds longer on routes. RTL freeze is declared at
+commit 3e23e46 (below). Every open item stands in `signoff/pending` with
+its figure.
 
-![Routed top](runs/images/011_top_final.png)
+![Routed top](runs/images/012_top_final.png)
 
-The routed top (run 011): the SRAM band on the west, eight tiles in four
+The routed top (run 012): the SRAM band on the west, eight tiles in four
 rows of two, and the feeder registers in rows along the two channels that
 the tile rows face. Flops are blue, clock gates and clock buffers green.
 
 ## Targets and results
 
-Figures are from the runs named. Run 011 is on the RTL of commit 3e23e46
-and the flow of 0ad4092, judged by the sign-off command; run 010 is on the
-same RTL and the flow of 41c2eea. The tile's RTL is unchanged since ed5b07a, and run
-008, built from 8a14e3d, is the sign-off command on the routed, repaired
-tile. Runs 009 and earlier are on older top RTL.
+Figures are from the runs named. Run 012 is on the RTL of commit 3e23e46
+and the flow of dc1c39a, judged by a partial run of the sign-off command
+(every group that judges the layout but DRC); run 011 is on the same RTL
+and the flow of 0ad4092, judged by a whole run. The tile's RTL is
+unchanged since ed5b07a, and run 008, built from 8a14e3d, is the sign-off
+command on the routed, repaired tile (rebuilt unchanged in run 011, and
+used as it was in run 012). Runs 010 and earlier are on older flows, 009
+and earlier on older top RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile -95.4 ps setup at SS, +9.5 ps hold at FF (routed, sign-off extraction) | 008 |
-| | | top -603.8 ps setup at SS, -255.0 ps hold at FF (routed, sign-off extraction, not repaired on its routes) | 011 |
+| | | top -452.3 ps setup at SS, -23.2 ps hold at FF, -171.5 ps shift-mode output hold at SS (routed, repaired on its extraction, routed again) | 012 |
 | slew | 320 ps | tile 96 pins over at SS, worst 392 ps | 008 |
-| | | top 3,539 pins over at SS, worst 28 ns (one tie cell drives 1,059 inputs) | 011 |
+| | | top 311 pins over at SS, worst 2.121 ns | 012 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 008 |
 | tile interval | 48 cycles | 48 cycles | 008 |
 | sweep time, 128 factors | 1,536 cycles | 1,536 cycles | top bench, workload run |
 | stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 793 to 912 ps (routed, extracted) | 008 |
 | tile utilisation | 58%, routed | 59.0% (5,959.5 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 008 |
-| SLVT share | at most 35% a level | tile 8.2%, top 0% | 008, 011 |
-| scan chains | at most 700 flops | tile 16 chains of 301 or 302; top 24 of at most 396, shifted through on the routed top with the tiles' 128 (47,764 flops) | 008, 011 |
-| top outline | 1.25:1, long side south | 418.8 x 335.1 um | 011 |
-| channels | at most 10 um | 9.99 um | 011 |
-| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.24% with ideal supplies on its M9 pins | 008, 011 |
-| routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 011 |
+| SLVT share | at most 35% a level | tile 8.2%, top 0% | 008, 012 |
+| scan chains | at most 700 flops | tile 16 chains of 301 or 302; top 24 of at most 396, shifted through on the routed top with the tiles' 128 (47,764 flops) | 008, 012 |
+| top outline | 1.25:1, long side south | 418.8 x 335.1 um | 011, 012 |
+| channels | at most 10 um | 9.99 um | 011, 012 |
+| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.11% with ideal supplies on its M9 pins | 008, 012 |
+| routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 012 |
 | clock skew | sign-off's limits | tile 79.4 ps, port skew 43.7 ps | 008 |
-| | | top port skew 142.9 ps at SS (limit 50 ps), clock slew 449.8 ps at TT (limit 60 ps) | 011 |
-| power | | tile 10.09 mW in the tile bench's run; top 154.4 mW in the top bench's run, each tile counted at 10.09 mW | 008, 011 |
+| | | top port skew 121.7 ps at SS (limit 50 ps), clock slew 219.0 ps at TT on 62 pins (limit 60 ps) | 012 |
+| power | | tile 10.09 mW in the tile bench's run; top 155.4 mW in the top bench's run, each tile counted at 10.09 mW | 008, 012 |
 | mutants | 26 of 30, 14 of 20 in control | tile 27/30 and 15/20, top 29/30 and 20/20 | 008, bench on c30ee4a |
 | coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.85% and 99.38% | 008, bench on c30ee4a |
+
+## RTL freeze
+
+RTL freeze is declared at commit 3e23e46: `rtl/` and the SRAM models in
+`sim/` stand as they were at that commit. A later change to them needs a
+reason from a report, a review finding or a failing test, named in its
+commit message. The routed runs on this RTL (011 and 012) show no miss that
+the RTL sets: the top's worst routed paths come from the clock tree's skew
+between the feeder groups and the band and from long wires that repair on
+the extracted routes shortens, and the tile's (run 008) from routed
+detours. The benches' line and branch coverage, at least 90% at each
+level, is checked by CI on every commit.
+
+| level | cell area at freeze | outline |
+|---|---|---|
+| tile | 5,959.5 um2 of cells, routed and repaired (run 008) | core 142.56 x 71.28 um, sized for 58% utilisation (59.0% routed), die 144.29 x 73.44 um |
+| top | 8,986.8 um2 of standard cells (sign-off's figure); 108,380.0 um2 with the tiles, SRAMs and taps, without fill (the flow's report) (run 012) | 418.8 x 335.1 um (1.25:1), from the tiles in four rows of two with channels of 9.99 um and the SRAM band on the west |
 
 ## Layout of the repository
 
@@ -111,8 +129,9 @@ counts as signed off.
 
 Each level runs the stages synth, scan, floorplan, pdn, gpl, place, cts,
 grt, drt, eco (repair on the routed database's own extraction and a new
-detailed route; the top skips it for now), final, gds and views. The top
-is not repaired on its global routes.
+detailed route; the top takes its changed nets' guides from a fresh global
+route), final, gds and views. The top is not repaired on its global
+routes.
 
 `build/` may be a link to a folder elsewhere. Each flow stage is redone only
 when the hash of its inputs changes.
