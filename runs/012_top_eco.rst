@@ -16,10 +16,12 @@ Against run 011 the flow adds three things:
   route of the whole top (``ECO_GUIDES = fresh``), then a new detailed
   route from those guides.
 
-The make run was stopped once between the detailed route and the eco stage
-(the route's own process went on and wrote its database), so that the eco
-stage ran with the committed ``ECO_GUIDES`` setting; no stage's inputs
-changed otherwise.
+The run began on the flow of commit 07fd811. Its make processes were
+stopped during the detailed route (the router's own process went on and
+wrote its database) and make was started again on commit dc1c39a once it
+had, so that the eco stage ran with ``ECO_GUIDES = fresh``. The stages
+before it have the same inputs at both commits, and make redid none of
+them.
 
 .. image:: images/012_top_final.png
 
