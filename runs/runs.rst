@@ -23,4 +23,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 010 top   clock tree         -101.3 -13657  +9.1   1,137    n/a 107,824  010_top_route
 011 top   sign-off run       -603.8 -166500 -255.0 1,332    0   107,678  011_top_signoff
 012 top   sign-off run       -452.3 -96380  -23.2  1,150    n/a 108,380  012_top_eco
+013 tile  final, no sign-off -165.8 -9585   +7.8   0        n/a 6,228    013_tile_calibrated
+014 top   global route (C)   -292.6 -102554 -246.5 1,150    n/a 107,384  014_top_trials
 === ===== ================== ====== ======= ====== ======== === ======== =============================

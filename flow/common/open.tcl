@@ -49,7 +49,12 @@ if {[info exists ::env(DONT_USE)]} {
 }
 
 # PARASITICS
+# The platform's wire values, then the level's own placement estimate,
+# calibrated on its routed extraction (RC_FILE, made by make LEVEL-rc).
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(RC_FILE)] && $::env(RC_FILE) ne ""} {
+  source $::env(RC_FILE)
+}
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $::env(ROUTING_LAYERS)
 }

@@ -8,7 +8,7 @@ include $(LEVEL_SETTINGS)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth scan floorplan pdn gpl place cts grt drt eco final gds views
+.PHONY: FORCE synth scan floorplan pdn gpl place cts grt drt eco final gds views rc
 
 BUILD ?= build
 THREADS ?= 4
@@ -30,7 +30,8 @@ export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PL
 values = $(foreach name,$(1),$(name)=$($(name));)
 stamp = python3 flow/common/stamp.py $@ '$(call values,$(1))'
 
-COMMON_INPUTS := flow/common/open.tcl flow/common/libraries.tcl flow/common/session.py
+COMMON_INPUTS := flow/common/open.tcl flow/common/libraries.tcl flow/common/session.py $(RC_FILE)
+export RC_FILE
 
 # A level may replace the synthesis, global placement, placement, clock tree
 # and global route scripts, and lists its macros' views in MACRO_FILES.
@@ -121,19 +122,41 @@ $(OUT)/drt/drt.odb: $(OUT)/drt/inputs.sha
 
 # REPAIR ON EXTRACTED WIRES
 # The routed database is extracted and repaired, and the changed nets are
-# routed again. A level may set ECO_SKIP = 1 (in its ECO_VARS) to pass the
-# routed database on unchanged.
+# routed again, ECO_ROUNDS times (each round in eco/roundN, on the last
+# round's database). A level may set ECO_SKIP = 1 (in its ECO_VARS) to pass
+# the routed database on unchanged.
+ECO_ROUNDS ?= 1
 eco: $(OUT)/eco/eco.odb
 $(OUT)/eco/inputs.sha: $(OUT)/drt/drt.odb FORCE
-	@$(call stamp,$(ECO_VARS) $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/eco.tcl $(MACRO_FILES)
+	@$(call stamp,$(ECO_VARS) ECO_ROUNDS $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/eco.tcl $(MACRO_FILES)
 $(OUT)/eco/eco.odb: $(OUT)/eco/inputs.sha
-	rm -f $@
+	rm -rf $@ $(@D)/round*
 	if [ "$(ECO_SKIP)" = 1 ]; then \
 	  echo "eco: skipped (ECO_SKIP = 1); the routed database passes on unchanged" > $(@D)/eco.log; \
 	  cp $(OUT)/drt/drt.odb $@; \
 	else \
-	  STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/drt/drt.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 $(RUN) $(@D)/eco.log $(OPENROAD) flow/common/eco.tcl; \
+	  input=$(OUT)/drt/drt.odb; \
+	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    STAGE_DIR=$(@D)/round$$round STAGE_INPUT=$$input STAGE_TIMING=1 CLOCK_TREE_BUILT=1 \
+	      $(RUN) $(@D)/round$$round/eco.log $(OPENROAD) flow/common/eco.tcl || exit 1; \
+	    input=$(@D)/round$$round/eco.odb; \
+	  done; \
+	  cat $(@D)/round*/summary.txt > $(@D)/summary.txt; \
+	  cp $$input $@; \
 	fi
+
+# WIRE CALIBRATION
+# make LEVEL-rc sets the placement estimate of wire parasitics against the
+# extraction of the level's routed database, which must exist (it is not
+# rebuilt, since every stage reads the calibration), and writes RC_FILE.
+# RC_RUN names that run in the file.
+RC_RUN ?= $(error give RC_RUN, the run whose routed database is read)
+rc:
+	test -n "$(RC_FILE)" -a -f $(OUT)/drt/drt.odb
+	STAGE_DIR=$(OUT)/rc STAGE_INPUT=$(OUT)/drt/drt.odb STAGE_TIMING=0 CORNERS=slow \
+	  $(RUN) $(OUT)/rc/rc.log $(OPENROAD) flow/common/rc_estimate.tcl
+	python3 flow/common/rc_correlate.py $(PLATFORM_DIR)/setRC.tcl $(OUT)/rc/placement.spef $(OUT)/rc/extracted.spef \
+	  $(RC_FILE) "$(LEVEL)'s routed database of $(RC_RUN) (detailed-route stage)"
 
 # EXTRACTION AND HAND-OFF NETLIST
 final: $(OUT)/final/final.odb

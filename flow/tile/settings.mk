@@ -6,8 +6,13 @@ FLOORPLAN_SCRIPT := flow/tile/floorplan.py
 PDN_SCRIPT := flow/tile/pdn.tcl
 
 # EVERY STAGE
+# Placement estimates of wires keep the platform's values (RC_FILE empty).
+# Calibrated on run 008's routed tile (make tile-rc, run 013) they took
+# the detailed-routed tile from -51.3 ps to -43.9 ps of setup, but the eco
+# stage's new routes then lost it again (-165.8 ps after two rounds).
 COMMON_VARS := ROUTING_LAYERS
 ROUTING_LAYERS := M2-M5
+RC_FILE :=
 
 # SYNTHESIS
 # ABC maps for 700 ps, which leaves room for wires, OCV and uncertainty in

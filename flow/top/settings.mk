@@ -26,8 +26,14 @@ MACRO_FILES := $(TILE_VIEWS)/gbp_tile.lef $(TILE_VIEWS)/gbp_tile_slow.lib $(TILE
 GDS_ALLOW_EMPTY := fakeram.*
 
 # EVERY STAGE
+# Placement estimates of wires keep the platform's values (RC_FILE empty).
+# Calibrated on run 012's routed top they gave a worse global route in a
+# scratch trial (run 014): repair added 10,625 hold buffers by the clock
+# tree stage, and the global route read -321.3 ps of setup and -307.0 ps
+# of hold at FF.
 COMMON_VARS := ROUTING_LAYERS
 ROUTING_LAYERS := M2-M7
+RC_FILE :=
 
 # SYNTHESIS
 # The top's paths cross channels and the store band, so ABC maps for

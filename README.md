@@ -28,7 +28,11 @@ tree builder balances the clock gates' registers on placement estimates,
 and the feeder groups' clock nets in the crowded channels come out up to
 a few hundred picoseconds longer on routes. RTL freeze is declared at
 commit 3e23e46 (below). Every open item stands in `signoff/pending` with
-its figure.
+its figure. Two later trials changed no setting: run 013 rebuilt the tile
+with wire estimates calibrated on its routed extraction and two eco
+rounds (-165.8 ps on the flow's extraction, worse than run 008, though
+better up to the detailed route), and run 014 took three top variants to
+global route, none better than run 012 there.
 
 ![Routed top](runs/images/012_top_final.png)
 
@@ -121,6 +125,7 @@ counts as signed off.
 | `make tile-gds tile-views` | tile from RTL to GDS and its hand-off views in `build/gbp_tile/` (GDS, netlist and SPEF in `final/`; LEF, Liberty per corner, SDC and pin order in `views/`) |
 | `make top-cts` | top from RTL to its clock tree in `build/gbp_top/` (needs the tile's views); later stages `top-grt` to `top-views` as for the tile |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (hours) |
+| `make tile-rc RC_RUN="run N" RC_FILE=FILE` | calibrates the tile's placement estimate of wire parasitics on the extraction of its routed database (`build/gbp_tile/drt/`) and writes FILE, which the stages read when RC_FILE names it; `top-rc` likewise (neither level uses one now; run 013) |
 | `make checks` | the project's own checks: reset simulation, scan shift, stage balance, SLVT share, flat timing |
 | `make model` | the Murphi models (needs Rumur) |
 | `python3 model/test_model.py` | unit tests of the reference model |
@@ -129,9 +134,9 @@ counts as signed off.
 
 Each level runs the stages synth, scan, floorplan, pdn, gpl, place, cts,
 grt, drt, eco (repair on the routed database's own extraction and a new
-detailed route; the top takes its changed nets' guides from a fresh global
-route), final, gds and views. The top is not repaired on its global
-routes.
+detailed route, ECO_ROUNDS times, one by default; the top takes its
+changed nets' guides from a fresh global route), final, gds and views.
+The top is not repaired on its global routes.
 
 `build/` may be a link to a folder elsewhere. Each flow stage is redone only
 when the hash of its inputs changes.
