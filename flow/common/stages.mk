@@ -8,7 +8,7 @@ include $(LEVEL_SETTINGS)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth scan floorplan pdn gpl place cts grt drt eco final gds views rc
+.PHONY: FORCE synth scan floorplan pdn gpl place cts grt drt eco swap final gds views rc
 
 BUILD ?= build
 THREADS ?= 4
@@ -23,7 +23,7 @@ PYTHON_OPENROAD := openroad -python -exit
 
 export TMPDIR := /tmp
 export LEVEL THREADS PLATFORM_DIR SDC FLOW_SDC RTL_FILES PDN_SCRIPT
-export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(FINAL_VARS) $(COMMON_VARS)
+export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(SWAP_VARS) $(FINAL_VARS) $(COMMON_VARS)
 
 # A stage's stamp holds the hash of its settings and inputs. A stage first
 # removes its old output, so that a failed run leaves none behind.
@@ -145,6 +145,16 @@ $(OUT)/eco/eco.odb: $(OUT)/eco/inputs.sha
 	  cp $$input $@; \
 	fi
 
+# THRESHOLD SWAP ON EXTRACTED WIRES
+# Setup and slew are repaired on the extraction of the repaired route by
+# threshold swaps alone, which move no cell and change no wire.
+swap: $(OUT)/swap/swap.odb
+$(OUT)/swap/inputs.sha: $(OUT)/eco/eco.odb FORCE
+	@$(call stamp,$(SWAP_VARS) $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/swap.tcl $(MACRO_FILES)
+$(OUT)/swap/swap.odb: $(OUT)/swap/inputs.sha
+	rm -f $@
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/eco/eco.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 $(RUN) $(@D)/swap.log $(OPENROAD) flow/common/swap.tcl
+
 # WIRE CALIBRATION
 # make LEVEL-rc sets the placement estimate of wire parasitics against the
 # extraction of the level's routed database, which must exist (it is not
@@ -160,11 +170,11 @@ rc:
 
 # EXTRACTION AND HAND-OFF NETLIST
 final: $(OUT)/final/final.odb
-$(OUT)/final/inputs.sha: $(OUT)/eco/eco.odb FORCE
+$(OUT)/final/inputs.sha: $(OUT)/swap/swap.odb FORCE
 	@$(call stamp,$(FINAL_VARS) $(COMMON_VARS)) $< $(SDC) $(COMMON_INPUTS) flow/common/final.tcl flow/common/report.tcl $(MACRO_FILES)
 $(OUT)/final/final.odb: $(OUT)/final/inputs.sha
 	rm -f $@
-	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/eco/eco.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 FLOW_SDC= $(RUN) $(@D)/final.log $(OPENROAD) flow/common/final.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/swap/swap.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 FLOW_SDC= $(RUN) $(@D)/final.log $(OPENROAD) flow/common/final.tcl
 
 # GDS
 # The cells' layouts are merged into the routed DEF by the platform's own

@@ -130,6 +130,21 @@ ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
 ECO_HOLD_CELLS :=
 
+# THRESHOLD SWAP ON EXTRACTED WIRES
+# Setup is repaired to 30 ps on the repaired route's own extraction by
+# threshold swaps alone, and the drivers of pins over the slew limit take
+# their fastest threshold; no cell moves and no wire changes. The margin
+# stands for the sign-off command's extraction, which read run 008's tile
+# 12.6 ps worse than the flow's. Cells on paths under the hold margin at
+# the fast corner then take a slower threshold where setup through them
+# stays over the setup margin.
+# The rest of the top's flow leaves SLVT out; here it is allowed, within
+# the specification's share, which scripts/check_floorplan.py checks.
+SWAP_VARS := SWAP_CELLS SWAP_SETUP_MARGIN SWAP_HOLD_MARGIN
+SWAP_CELLS := *_ASAP7_75t_SL
+SWAP_SETUP_MARGIN := 30
+SWAP_HOLD_MARGIN := 10
+
 # FILL
 # Each threshold flavour has its own implant layer, so fill and decaps
 # come in all three flavours.

@@ -135,7 +135,11 @@ counts as signed off.
 Each level runs the stages synth, scan, floorplan, pdn, gpl, place, cts,
 grt, drt, eco (repair on the routed database's own extraction and a new
 detailed route, ECO_ROUNDS times, one by default; the top takes its
-changed nets' guides from a fresh global route), final, gds and views.
+changed nets' guides from a fresh global route), swap (setup and slew
+repaired on the extraction of that route by threshold swaps alone, which
+move no cell and change no wire, since the kit's LVT, RVT and SLVT cells
+of one name share their layout but for the implant layers), final, gds
+and views.
 The top is not repaired on its global routes.
 
 `build/` may be a link to a folder elsewhere. Each flow stage is redone only
