@@ -150,9 +150,10 @@ $(OUT)/eco/eco.odb: $(OUT)/eco/inputs.sha
 # threshold swaps alone, which move no cell and change no wire.
 swap: $(OUT)/swap/swap.odb
 $(OUT)/swap/inputs.sha: $(OUT)/eco/eco.odb FORCE
-	@$(call stamp,$(SWAP_VARS) $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/swap.tcl $(MACRO_FILES)
+	@$(call stamp,$(SWAP_VARS) $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/swap.tcl $(MACRO_FILES)
 $(OUT)/swap/swap.odb: $(OUT)/swap/inputs.sha
-	rm -f $@
+	rm -f $@ $(@D)/routed.spef
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/eco/eco.odb STAGE_TIMING=0 CORNERS=slow $(RUN) $(@D)/extract.log $(OPENROAD) flow/common/extract.tcl
 	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/eco/eco.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 $(RUN) $(@D)/swap.log $(OPENROAD) flow/common/swap.tcl
 
 # WIRE CALIBRATION

@@ -32,11 +32,9 @@ proc swap_summary {tag} {
   close $handle
 }
 
-# EXTRACTION
-# The kit's one set of rules serves every corner, as in the final stage.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/routed.spef
+# PARASITICS
+# The extraction of the input database, made by flow/common/extract.tcl in
+# a session of its own so that the router's patches stay in this one.
 read_spef $::env(STAGE_DIR)/routed.spef
 file delete $::env(STAGE_DIR)/summary.txt
 swap_summary routed
@@ -59,6 +57,12 @@ proc cell_nets {inst} {
   }
   return $nets
 }
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired $net
+  }
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -66,37 +70,131 @@ foreach inst [$block getInsts] {
     [$master getWidth] [$master getHeight] [cell_nets $inst]]
 }
 
-# SETUP
-# The resizer's threshold swap alone: its pin swaps would change which pin
-# a routed net reaches (45 of them on run 012's top in a first trial of
-# this stage). A swapped cell's nets are estimated
-# on global routes for the rest of the repair (the global router's
-# incremental mode must be open for the resizer to change a cell here);
-# the check below reads the extraction again.
+# GLOBAL ROUTER
+# Changing a cell's master calls the global router, which must hold its
+# routes for that: its incremental mode is opened here and never closed,
+# since closing it routes the changed cells' nets again and takes their
+# detailed wires away, and so does the resizer whenever it estimates a
+# changed net (315 nets lost their wires on the tile in a first trial of
+# this stage with the resizer's own threshold swap). The swaps are
+# therefore made here, by odb, and timed on the extraction.
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SWAP_SETUP_MARGIN) -sequence vt_swap \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+
+# PATHS
+# The data-path cells of the paths found, each with its output pin: a
+# path's pins come from its end back to its start, and the walk stops at
+# the launching flop (taken with the data path for setup, not for hold) or
+# an input port, so that the clock tree is never swapped. The pins are
+# read before any swap, since a swap leaves the paths found stale.
+proc path_cells {ends with_launch} {
+  set cells {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} {
+        break
+      }
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        if {$with_launch} {
+          lappend cells $inst [get_full_name $pin]
+        }
+        break
+      }
+      lappend cells $inst [get_full_name $pin]
+    }
+  }
+  return $cells
+}
+proc sta_pin {name} {
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+# A cell that the flow leaves out (DONT_USE) is never swapped to, unless
+# the pattern that leaves it out is one of SWAP_CELLS.
+proc usable {name} {
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $name] && $pattern ni $::env(SWAP_CELLS)} {
+      return 0
+    }
+  }
+  return 1
+}
+proc swap_suffix {name from to} {
+  global db
+  if {[string match *$from $name]} {
+    set other [string range $name 0 end-[string length $from]]$to
+    if {[usable $other]} {
+      return [$db findMaster $other]
+    }
+  }
+  return NULL
+}
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    set master [swap_suffix $name $from $to]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return NULL
+}
+proc fastest_master {name} {
+  foreach {from} {_ASAP7_75t_R _ASAP7_75t_L} {
+    set master [swap_suffix $name $from _ASAP7_75t_SL]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return NULL
+}
+proc slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    set master [swap_suffix $name $from $to]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return NULL
+}
+
+# SETUP
+# Each cell on a path under the setup margin at the slow corner, its
+# launching flop included, takes the next faster threshold, RVT to LVT and
+# LVT to SLVT, once a pass, until no path is under the margin or no cell on
+# them can swap.
+set setup_swaps 0
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 \
+    -slack_max $::env(SWAP_SETUP_MARGIN)]
+  set done [dict create]
+  set swapped 0
+  foreach {inst pin_name} [path_cells $ends 1] {
+    if {[dict exists $done [$inst getName]]} {
+      continue
+    }
+    dict set done [$inst getName] 1
+    set faster [faster_master [[$inst getMaster] getName]]
+    if {$faster ne "NULL"} {
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+  incr setup_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
 
 # SLEW
 # The driver of each pin over the slew limit takes its fastest threshold,
 # if it is a combinational cell or a buffer off the clock tree: flops keep
 # theirs, so that no hold path from them speeds up, and so do the delay
 # cells of the hold repair.
-proc fastest_master {name} {
-  global db
-  foreach {suffix} {_ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$suffix $name]} {
-      set fast [$db findMaster [string range $name 0 end-[string length $suffix]]_ASAP7_75t_SL]
-      if {$fast ne "NULL"} {
-        return $fast
-      }
-    }
-  }
-  return NULL
-}
 set slew_swaps 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   report_check_types -max_slew -violators > $::env(STAGE_DIR)/slew_pass$pass.rpt
@@ -154,42 +252,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
 # HOLD
 # The faster thresholds shorten hold paths too. On each path under the
-# hold margin at the fast corner, the data path's cells (flops and the
+# hold margin at either corner, the data path's cells (flops and the
 # clock tree excepted) take the next slower threshold, SLVT to LVT and LVT
 # to RVT; a swap that takes setup through the cell under the setup margin
 # is undone.
-proc slower_master {name} {
-  global db
-  foreach {suffix slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$suffix $name]} {
-      return [$db findMaster [string range $name 0 end-[string length $suffix]]$slower]
-    }
-  }
-  return NULL
-}
 set hold_swaps 0
 set setup_floor $::env(SWAP_SETUP_MARGIN)
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -endpoint_path_count 1 \
+  set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
     -slack_max $::env(SWAP_HOLD_MARGIN)]
-  # A path's pins come from its end back to its start. They are read
-  # before any swap, since a swap leaves the paths found stale.
-  set candidates {}
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL"} {
-        break
-      }
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      if {[[$inst getMaster] isSequential]} {
-        break
-      }
-      lappend candidates $inst [get_full_name $pin]
-    }
-  }
+  set candidates [path_cells $ends 0]
   set done [dict create]
   set swapped 0
   foreach {inst pin_name} $candidates {
@@ -198,7 +270,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       continue
     }
     dict set done $name 1
-    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    set pin [sta_pin $pin_name]
     if {[get_property $pin slack_max] < $setup_floor} {
       continue
     }
@@ -219,12 +291,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 
 # CHECK
 # No cell may have moved, changed size or orientation, been added or
-# removed, or have another net on any pin; only masters of the same size
-# may differ.
+# removed, or have another net on any pin, and no net may have lost its
+# wires; only masters of the same size may differ.
 set swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -247,12 +318,17 @@ foreach inst [$block getInsts] {
 if {[dict size $before] != [llength [$block getInsts]]} {
   error "swap: cells were removed"
 }
+foreach net $wired {
+  if {[$net getWire] eq "NULL"} {
+    error "swap: net [$net getName] lost its wires"
+  }
+}
 
 # The wires are unchanged, so the extraction still holds for every net.
 read_spef $::env(STAGE_DIR)/routed.spef
 swap_summary swapped
 set handle [open $::env(STAGE_DIR)/summary.txt a]
-puts $handle [format "cells swapped %d (slew drivers %d, slower for hold %d); no cell moved, resized, added or reconnected" $swaps $slew_swaps $hold_swaps]
+puts $handle [format "cells swapped %d (faster for setup %d, slew drivers %d, slower for hold %d); no cell moved, resized, added or reconnected, no wire lost" $swaps $setup_swaps $slew_swaps $hold_swaps]
 close $handle
 
 write_db $::env(STAGE_DIR)/swap.odb

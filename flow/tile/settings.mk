@@ -99,10 +99,13 @@ ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 # their fastest threshold; no cell moves and no wire changes. The margin
 # stands for the sign-off command's extraction, which read run 008's tile
 # 12.6 ps worse than the flow's. Cells on paths under the hold margin at
-# the fast corner then take a slower threshold where setup through them
+# either corner then take a slower threshold where setup through them
 # stays over the setup margin.
 SWAP_VARS := SWAP_CELLS SWAP_SETUP_MARGIN SWAP_HOLD_MARGIN
-SWAP_CELLS := 
+# The eco stage's delay cells (HB*xp67, left out elsewhere with the other
+# weak cells) may change threshold here too: one sets the input port path
+# op_data[411] (195.9 ps of an HB4xp67 in RVT).
+SWAP_CELLS := *xp*_ASAP7*
 SWAP_SETUP_MARGIN := 30
 SWAP_HOLD_MARGIN := 10
 

@@ -136,7 +136,7 @@ ECO_HOLD_CELLS :=
 # their fastest threshold; no cell moves and no wire changes. The margin
 # stands for the sign-off command's extraction, which read run 008's tile
 # 12.6 ps worse than the flow's. Cells on paths under the hold margin at
-# the fast corner then take a slower threshold where setup through them
+# either corner then take a slower threshold where setup through them
 # stays over the setup margin.
 # The rest of the top's flow leaves SLVT out; here it is allowed, within
 # the specification's share, which scripts/check_floorplan.py checks.
