@@ -25,4 +25,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 012 top   sign-off run       -452.3 -96380  -23.2  1,150    n/a 108,380  012_top_eco
 013 tile  final, no sign-off -165.8 -9585   +7.8   0        n/a 6,228    013_tile_calibrated
 014 top   global route (C)   -292.6 -102554 -246.5 1,150    n/a 107,384  014_top_trials
+015 tile  sign-off run       +17.4  0       +8.3   0        0   5,960    015_tile_swap
+016 top   sign-off (part)    -165.8 -10290  -23.2  1,150    0   108,380  016_top_swap
 === ===== ================== ====== ======= ====== ======== === ======== =============================

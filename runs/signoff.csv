@@ -7,10 +7,10 @@ gbp_tile,core_area_um2,10161.7
 gbp_tile,die_area_um2,10596.5
 gbp_tile,excepted_endpoints,0
 gbp_tile,exceptions,2
-gbp_tile,hold_slack_ns,0.009514
+gbp_tile,hold_slack_ns,0.008317
 gbp_tile,period_ns,1
-gbp_tile,power_mw,10.0852
-gbp_tile,setup_slack_ns,-0.095366
+gbp_tile,power_mw,10.0999
+gbp_tile,setup_slack_ns,0.017408
 gbp_tile,synth_cells,38255
 gbp_tile,timed_endpoints,20084
 gbp_tile,wire_length_um,328493
@@ -23,8 +23,8 @@ gbp_top,exceptions,22
 gbp_top,hold_slack_ns,-0.171537
 gbp_top,max_delays_ns,6
 gbp_top,period_ns,1
-gbp_top,power_mw,155.436
-gbp_top,setup_slack_ns,-0.452335
+gbp_top,power_mw,155.887
+gbp_top,setup_slack_ns,-0.165836
 gbp_top,synth_cells,43603
 gbp_top,timed_endpoints,48198
 gbp_top,wire_length_um,1.45688e+06

@@ -10,69 +10,82 @@ ten SRAMs, schedules the messages and folds the results into the beliefs.
 
 **Status: not signed off.** The tile runs through our own flow to a routed,
 repaired, filled and extracted layout with GDS and hand-off views, and its
-whole sign-off run (run 008) passes every check but slack and slew: setup
-misses by 95.4 ps at SS (84 endpoints), hold passes at every corner, and 96
-pins exceed the slew limit at SS. The top (run 012, on the RTL of commit
-3e23e46 and the flow of commit dc1c39a) is now repaired on its routed
-extraction and routed again without a detailed-route violation, filled and
-extracted, with its GDS. A partial sign-off run on it (every group that
-judges the layout but DRC) passes 17 groups, among them gate-level
-simulation, equivalence, structure, crossings, LVS by connectivity,
-routing, the power grid and static IR drop (1.11%), power and the timing
-constraints' checks. It is open on slack (setup -452.3 ps at SS, hold
--23.2 ps at FF, and -171.5 ps of shift-mode output hold on scan_out[23]),
-clocks (port skew 121.7 ps against 50 ps, clock slew 219.0 ps against 60
-ps), electrical (311 pins over the slew limit at SS) and levels (the
-tile's own run is open). The clock tree sets most of what is open: the
-tree builder balances the clock gates' registers on placement estimates,
-and the feeder groups' clock nets in the crowded channels come out up to
-a few hundred picoseconds longer on routes. RTL freeze is declared at
+whole sign-off run (run 015, the flow of commit 1c2997a) passes every check
+but electrical: setup +17.4 ps at SS and hold +8.3 ps, DRC, LVS by
+connectivity, clocks (port skew 43.7 ps) and IR drop pass, and 70 pins
+exceed the 320 ps slew limit at SS (worst 381 ps), each driven by a buffer
+already in SLVT on a long routed net. Setup closed with a new stage, swap,
+which repairs setup, slew and hold on the routed extraction by threshold
+swaps alone (the kit's LVT, RVT and SLVT cells of one name share their
+layout but for the implant layers), so that no cell moves and no wire
+changes: it took the tile from -82.8 ps to +30.0 ps on the flow's
+extraction with 828 swaps.
+
+The top (run 016) is run 012's repaired and routed top taken through the
+same swap stage and the final and GDS stages, each by its stage's recipe
+but invoked directly, not by make: make would rebuild the top from its
+scan stage after the flow changes since run 012, a run of about four
+hours that has not been made. Its swaps were timed on the tile views of
+run 008, on which run 012 was built, and its sign-off run read the tile
+of run 015, whose LEF and pins are those of run 008. A partial sign-off
+run on it (every group that judges the layout, DRC included) passes
+every group but slack, clocks and electrical: setup -165.8 ps at SS (496
+endpoints, -10.3 ns in all; run 012: -452.3 ps, 871, -96.4 ns), worst now
+scan_in[23] into reg_ack's scan input in the functional mode, which the
+flow's constraints time from the register clock instead; hold -23.2 ps at
+FF on 6 endpoints (unchanged), -7.4 ps at SS on one scan path whose
+launching flop the swap stage made faster, and -171.5 ps of shift-mode
+output hold on scan_out[23]; port skew 121.7 ps against 50 ps and clock
+slew 219.0 ps against 60 ps (unchanged); 200 pins over the slew limit at
+SS (311 before). The clock tree still sets most of what is open: the tree
+builder balances the clock gates' registers on placement estimates, and
+the feeder groups' clock nets in the crowded channels come out up to a
+few hundred picoseconds longer on routes. RTL freeze is declared at
 commit 3e23e46 (below). Every open item stands in `signoff/pending` with
-its figure. Two later trials changed no setting: run 013 rebuilt the tile
-with wire estimates calibrated on its routed extraction and two eco
-rounds (-165.8 ps on the flow's extraction, worse than run 008, though
-better up to the detailed route), and run 014 took three top variants to
-global route, none better than run 012 there.
+its figure. Earlier trials that changed no setting: run 013 (the tile
+with calibrated wire estimates) and run 014 (three top variants to global
+route).
 
-![Routed top](runs/images/012_top_final.png)
+![Routed top](runs/images/016_top_final.png)
 
-The routed top (run 012): the SRAM band on the west, eight tiles in four
+The routed top (run 016): the SRAM band on the west, eight tiles in four
 rows of two, and the feeder registers in rows along the two channels that
-the tile rows face. Flops are blue, clock gates and clock buffers green.
+the tile rows face. Flops are blue, SLVT cells orange, clock gates and
+clock buffers green.
 
 ## Targets and results
 
-Figures are from the runs named. Run 012 is on the RTL of commit 3e23e46
-and the flow of dc1c39a, judged by a partial run of the sign-off command
-(every group that judges the layout but DRC); run 011 is on the same RTL
-and the flow of 0ad4092, judged by a whole run. The tile's RTL is
-unchanged since ed5b07a, and run 008, built from 8a14e3d, is the sign-off
-command on the routed, repaired tile (rebuilt unchanged in run 011, and
-used as it was in run 012). Runs 010 and earlier are on older flows, 009
-and earlier on older top RTL.
+Figures are from the runs named. Run 015 is the whole sign-off run on the
+tile, rebuilt by make from the scan stage on the flow of commit 1c2997a
+(tile RTL unchanged since ed5b07a). Run 016 is run 012's routed top (RTL of
+commit 3e23e46, flow of dc1c39a) through the swap, final and GDS stages of
+commit 1c2997a, invoked directly (see the status above), judged by a
+partial run of the sign-off command (every group that judges the layout,
+DRC included) with the tile of run 015. Runs 008 to 012 are on older
+flows, 009 and earlier on older top RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile -95.4 ps setup at SS, +9.5 ps hold at FF (routed, sign-off extraction) | 008 |
-| | | top -452.3 ps setup at SS, -23.2 ps hold at FF, -171.5 ps shift-mode output hold at SS (routed, repaired on its extraction, routed again) | 012 |
-| slew | 320 ps | tile 96 pins over at SS, worst 392 ps | 008 |
-| | | top 311 pins over at SS, worst 2.121 ns | 012 |
-| tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 008 |
-| tile interval | 48 cycles | 48 cycles | 008 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile +17.4 ps setup at SS, +8.3 ps hold at FF (routed, sign-off extraction): met | 015 |
+| | | top -165.8 ps setup at SS, -23.2 ps hold at FF, -7.4 ps hold at SS, -171.5 ps shift-mode output hold at SS (run 012's routed top after the swap stage); flat timing with the tiles: -151.0 ps setup at SS, -23.2 ps hold at FF | 016 |
+| slew | 320 ps | tile 70 pins over at SS, worst 381 ps | 015 |
+| | | top 200 pins over at SS, worst 2.124 ns | 016 |
+| tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 015 |
+| tile interval | 48 cycles | 48 cycles | 015 |
 | sweep time, 128 factors | 1,536 cycles | 1,536 cycles | top bench, workload run |
-| stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 793 to 912 ps (routed, extracted) | 008 |
-| tile utilisation | 58%, routed | 59.0% (5,959.5 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 008 |
-| SLVT share | at most 35% a level | tile 8.2%, top 0% | 008, 012 |
-| scan chains | at most 700 flops | tile 16 chains of 301 or 302; top 24 of at most 396, shifted through on the routed top with the tiles' 128 (47,764 flops) | 008, 012 |
+| stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 793.2 to 855.8 ps (routed, extracted, `make check-stage-balance`) | 015 |
+| tile utilisation | 58%, routed | 59.0% (5,959.5 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 015 |
+| SLVT share | at most 35% a level | tile 8.58% of 47,183 cells, top 6.79% of 71,474 (`make check-vt`) | 015, 016 |
+| scan chains | at most 700 flops | tile 16 chains of 301 or 302, shifted through (4,827 flops); top 24 of at most 396, shifted through with the tiles' 128 (152 chains, 47,764 flops, `make check-scan`) | 015, 016 |
 | top outline | 1.25:1, long side south | 418.8 x 335.1 um | 011, 012 |
 | channels | at most 10 um | 9.99 um | 011, 012 |
-| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.11% with ideal supplies on its M9 pins | 008, 012 |
+| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.11% with ideal supplies on its M9 pins | 015, 016 |
 | routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 012 |
-| clock skew | sign-off's limits | tile 79.4 ps, port skew 43.7 ps | 008 |
-| | | top port skew 121.7 ps at SS (limit 50 ps), clock slew 219.0 ps at TT on 62 pins (limit 60 ps) | 012 |
-| power | | tile 10.09 mW in the tile bench's run; top 155.4 mW in the top bench's run, each tile counted at 10.09 mW | 008, 012 |
-| mutants | 26 of 30, 14 of 20 in control | tile 27/30 and 15/20, top 29/30 and 20/20 | 008, bench on c30ee4a |
-| coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.85% and 99.38% | 008, bench on c30ee4a |
+| clock skew | sign-off's limits | tile 79.4 ps, port skew 43.7 ps | 015 |
+| | | top port skew 121.7 ps at SS (limit 50 ps), clock slew 219.0 ps at TT on 62 pins (limit 60 ps) | 016 |
+| power | | tile 10.10 mW in the tile bench's run; top 155.9 mW in the top bench's run, each tile counted at 10.1 mW | 015, 016 |
+| mutants | 26 of 30, 14 of 20 in control | tile 27/30 and 15/20, top 29/30 and 20/20 | 015, bench on c30ee4a |
+| coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.85% and 99.38% | 015, bench on c30ee4a |
 
 ## RTL freeze
 
