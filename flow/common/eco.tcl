@@ -29,9 +29,17 @@ proc eco_summary {tag} {
 
 # EXTRACTION
 # The kit's one set of rules serves every corner, as in the final stage.
+# The placement estimate comes first only to give the resizer a source of
+# parasitics for the nets that it changes; the extraction then replaces it
+# on every net. Without it the resizer timed its new and changed nets with
+# no wire at all (EST-0027, 'using wire load models', which the kit does
+# not have): on run 015's tile the repair read +10.5 ps of setup and left
+# no slew violation in its own view, and the new route read -82.8 ps and
+# 96 violations.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/routed.spef
+estimate_parasitics -placement
 read_spef $::env(STAGE_DIR)/routed.spef
 file delete $::env(STAGE_DIR)/summary.txt
 eco_summary routed
@@ -70,10 +78,9 @@ foreach net [$block getNets] {
 
 # REPAIR
 # The global router's incremental mode follows the changes, so that the
-# changed nets get new guides and are estimated on them. Nets whose wires
-# are kept stay on their extracted parasitics. With ECO_GUIDES = fresh
-# (below) there is no incremental mode, and changed nets are estimated
-# from their placement.
+# changed nets get new guides. With ECO_GUIDES = fresh (below) there is no
+# incremental mode. In either, the resizer estimates the nets that it
+# changes from their placement, and every other net keeps its extraction.
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -81,7 +88,14 @@ set fresh_guides [expr {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) eq
 if {!$fresh_guides} {
   global_route -start_incremental
 }
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+# The resizer judges a net's slew at its driver, not at its far loads, so
+# a long net whose driver is fast enough still breaks the limit at its
+# ends: on run 015's tile, place6689 (BUFx5) drove 7 loads over 52.8 fF of
+# wire with 135 ps at its output and 409 ps at _34050_/A2. A longest wire
+# (ECO_MAX_WIRE_LENGTH, um) makes it buffer such nets too.
+set wire_length [expr {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) ne ""
+  ? [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)] : {}}]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) {*}$wire_length
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # A first hold repair with the delay cells left 6.5 ps at FF on the tile

@@ -166,8 +166,19 @@ proc slower_master {name} {
 # Each cell on a path under the setup margin at the slow corner, its
 # launching flop included, takes the next faster threshold, RVT to LVT and
 # LVT to SLVT, once a pass, until no path is under the margin or no cell on
-# them can swap.
+# them can swap. A flop keeps its threshold where the swap would take hold
+# from its output under the hold margin at either corner, since the hold
+# pass below slows only the cells between flops: on run 016's top a
+# direct scan path from a flop made SLVT here missed hold by 7.4 ps.
+proc hold_through {pin_name} {
+  set slack [get_property [sta_pin $pin_name] slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e30
+  }
+  return $slack
+}
 set setup_swaps 0
+set flops_kept [dict create]
 for {set pass 1} {$pass <= 8} {incr pass} {
   set ends [find_timing_paths -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 \
     -slack_max $::env(SWAP_SETUP_MARGIN)]
@@ -178,11 +189,18 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       continue
     }
     dict set done [$inst getName] 1
-    set faster [faster_master [[$inst getMaster] getName]]
-    if {$faster ne "NULL"} {
-      $inst swapMaster $faster
-      incr swapped
+    set master [$inst getMaster]
+    set faster [faster_master [$master getName]]
+    if {$faster eq "NULL"} {
+      continue
     }
+    $inst swapMaster $faster
+    if {[$master isSequential] && [hold_through $pin_name] < $::env(SWAP_HOLD_MARGIN)} {
+      $inst swapMaster $master
+      dict set flops_kept [$inst getName] 1
+      continue
+    }
+    incr swapped
   }
   incr setup_swaps $swapped
   if {$swapped == 0} {
@@ -328,7 +346,7 @@ foreach net $wired {
 read_spef $::env(STAGE_DIR)/routed.spef
 swap_summary swapped
 set handle [open $::env(STAGE_DIR)/summary.txt a]
-puts $handle [format "cells swapped %d (faster for setup %d, slew drivers %d, slower for hold %d); no cell moved, resized, added or reconnected, no wire lost" $swaps $setup_swaps $slew_swaps $hold_swaps]
+puts $handle [format "cells swapped %d (faster for setup %d, slew drivers %d, slower for hold %d; flops kept for hold %d); no cell moved, resized, added or reconnected, no wire lost" $swaps $setup_swaps $slew_swaps $hold_swaps [dict size $flops_kept]]
 close $handle
 
 write_db $::env(STAGE_DIR)/swap.odb

@@ -122,10 +122,17 @@ CONGESTION_ITERATIONS := 10
 # -250.5 ps to -110.1 ps (RSZ-0064 after 454 hold buffers) in 16 minutes.
 # The top's global route overflows, so the changed nets do not get their
 # guides by an incremental route: the whole top is routed globally again.
-ECO_VARS := ECO_SKIP ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_GUIDES CONGESTION_ITERATIONS
+# No longest wire is set for the slew repair (ECO_MAX_WIRE_LENGTH empty):
+# on run 012's routed top a scratch repair left 90 pins over the slew
+# limit in the extraction with none, 88 with 150 um and 71 with 100 um,
+# for 476, 983 and 3,726 buffers. Most of the rest were nets of about
+# 90 um from BUFx2 and BUFx3 placement buffers, which the resizer left as
+# they were; why was not traced.
+ECO_VARS := ECO_SKIP ECO_SLEW_MARGIN ECO_MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_GUIDES CONGESTION_ITERATIONS
 ECO_SKIP := 0
 ECO_GUIDES := fresh
 ECO_SLEW_MARGIN := 10
+ECO_MAX_WIRE_LENGTH :=
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
 ECO_HOLD_CELLS :=
