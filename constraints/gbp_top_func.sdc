@@ -82,7 +82,29 @@ set_false_path -hold -from $resets
 # other port. Counted from the clock's source instead, the flow, which
 # times the scan inputs with scan_en free, added hold buffers for the whole
 # tree's insertion delay (about 390 ps) on each link into a tile's chain.
-set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# Each chain holds the flops of one clock, and the stitch gives the
+# register clock's flops the last of the top's chains, scan_in[23] to
+# scan_out[23]; that chain's ports are anchored on clk_reg. Timed from
+# clk_core, scan_in[23] was a crossing into reg_ack's scan input over one
+# core period (-165.8 ps at SS in run 016).
+set register_chain_input [get_ports {scan_in[23]}]
+set register_chain_output [get_ports {scan_out[23]}]
+set core_chain_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne {scan_in[23]}} {
+    lappend core_chain_inputs $port
+  }
+}
+set core_chain_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ne {scan_out[23]}} {
+    lappend core_chain_outputs $port
+  }
+}
+set_input_delay {*}$core -max 100 $core_chain_inputs
+set_input_delay {*}$core -min 0 $core_chain_inputs
+set_output_delay {*}$core 0 $core_chain_outputs
+set_input_delay {*}$register -max 100 $register_chain_input
+set_input_delay {*}$register -min 0 $register_chain_input
+set_output_delay {*}$register 0 $register_chain_output
 set_false_path -to [get_ports {scan_out[*]}]

@@ -27,14 +27,35 @@ if {![info exists ::env(TIMING_VIEW)]} {
 set_load 4 [all_outputs]
 
 # SCAN PORTS
-# Chains of both domains are timed against clk_core, which runs in phase
-# with clk_reg here.
+# Each chain holds the flops of one clock, and each chain's ports are
+# timed against the mean arrival of its own clock, which runs in phase
+# with the other here. The stitch gives the register clock's flops the
+# last of the top's chains, scan_in[23] to scan_out[23]. Timed against
+# clk_core's later mean, scan_out[23] missed hold by 171.5 ps at SS
+# (run 016).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
-set_input_delay {*}$core -max 2500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 2500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set register [at_mean_arrival clk_reg]
+set core_chain_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne {scan_in[23]}} {
+    lappend core_chain_inputs $port
+  }
+}
+set core_chain_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ne {scan_out[23]}} {
+    lappend core_chain_outputs $port
+  }
+}
+set_input_delay {*}$core -max 2500 $core_chain_inputs
+set_input_delay {*}$core -min 0 $core_chain_inputs
+set_output_delay {*}$core -max 2500 $core_chain_outputs
+set_output_delay {*}$core -min 0 $core_chain_outputs
+set_input_delay {*}$register -max 2500 [get_ports {scan_in[23]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$register -max 2500 [get_ports {scan_out[23]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[23]}]
 
 # FUNCTIONAL PORTS
 # They keep their functional budgets, against the shift clocks.
@@ -45,7 +66,6 @@ set_input_delay {*}$core -min 0 $stream_inputs
 set_output_delay {*}$core -max 400 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
-set register [at_mean_arrival clk_reg]
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$register -max 2500 $register_inputs

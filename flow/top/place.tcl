@@ -12,10 +12,48 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # PORT BUFFERS
+# buffer_ports leaves out inputs held by case analysis, here scan_mode,
+# whose pin then drives its whole net across the die: in run 016 it
+# reached _51598_/B with 2.124 ns of slew at SS. Each input (clocks aside)
+# whose net still has other loads than one buffer gets a buffer of its own
+# at its pin.
 buffer_ports -inputs -outputs
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getName] in $clock_ports} {
+    continue
+  }
+  set net [$term getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$term getFirstPinLocation] found x y
+  set micron [$block getDbUnitsPerMicron]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name input_held_[$term getName]
+  puts "place: input [$term getName] buffered at its pin ([llength $loads] loads)"
+}
 
 # ELECTRICAL REPAIR
+# The resizer repairs no net that case analysis holds: with its buffer
+# alone, scan_mode's net still carried 115 fF across the die and 3.06 ns
+# of slew at _51598_/B (a scratch run on run 012's global placement). The
+# functional constraints' hold on it is lifted for this repair only; the
+# test pin is static, and no timing repair runs without it.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
