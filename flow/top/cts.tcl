@@ -364,6 +364,206 @@ dict for {name pins} $gates {
   }
 }
 
+# LATE AND EARLY BRANCHES
+# The tree builder splits the registers into regions by count, and a
+# region's buffer can lie far from some of its leaves: in a scratch build
+# of this top (the RTL and flow of this commit, on tile views estimated
+# from the tile's global route), the leaf clocking the port reset
+# synchroniser at the south-east corner hung about 500 um of wire and
+# three repeaters below its branch and arrived 427 ps after the
+# registers' mean, and the leaf of the belief record's beat registers
+# (beat_values, the worst port registers of run 016) 110 ps after it.
+# A branch is a leaf buffer of the ungated tree or a clock gate of
+# clk_core. Each branch whose registers arrive on average more than
+# LATE_TOLERANCE ps after the mean is fed instead from the tree pin that
+# arrives early enough (the SRAMs' rule, with the lateness taken off) at
+# the least cost, its spare time plus the wire's estimated delay, through
+# a buffer at that pin and repeaters on the wire. Those branches and each
+# one that arrives more than LATE_TOLERANCE ps before the mean then get
+# delay buffers at their input as the early gates do, to within
+# GATE_CHAIN_TOLERANCE ps of the mean. In the scratch build, 16 branches
+# were late and 18 early; 14 late ones were moved (two clock gates found
+# no tap early enough), and the 32 ended between 30 and 12 ps before the
+# mean with 89 delay buffers and 14 tap buffers.
+proc branch_flops {inst} {
+  global clock_pins
+  set pins {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach net [tree_nets [$output getNet]] {
+      foreach term [$net getITerms] {
+        set master [[[$term getInst] getMaster] getName]
+        if {[[$term getMTerm] getName] eq "CLK" && [string match SDFH* $master]} {
+          lappend pins [dict get $clock_pins $term]
+        }
+      }
+    }
+  }
+  return $pins
+}
+proc input_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getSigType] ne "POWER" && [[$term getMTerm] getSigType] ne "GROUND"} {
+      if {[[$term getMTerm] getName] in {A CLK}} {
+        return $term
+      }
+    }
+  }
+  error "cts: no clock input on [$inst getName]"
+}
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+set root_net [[$block findBTerm clk_core] getNet]
+set ungated [tree_nets $root_net]
+set branches [dict create]
+foreach net $ungated {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set leaf 0
+    if {[string match ICG* $master]} {
+      set leaf 1
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set output [output_term $inst]
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+          set leaf 1
+          break
+        }
+      }
+    }
+    if {$leaf} {
+      set pins [branch_flops $inst]
+      if {[llength $pins]} {
+        dict set branches [$inst getName] $pins
+      }
+    }
+  }
+}
+set late {}
+set early_branches {}
+dict for {name pins} $branches {
+  set mean [mean_arrival $pins]
+  if {$mean > $target + $::env(LATE_TOLERANCE)} {
+    lappend late $name
+  } elseif {$mean < $target - $::env(LATE_TOLERANCE)} {
+    lappend early_branches $name
+  }
+}
+puts [format "cts: %d branches, %d of them more than %s ps late and %d as early" \
+  [dict size $branches] [llength $late] $::env(LATE_TOLERANCE) [llength $early_branches]]
+set retapped {}
+set choices {}
+foreach name $late {
+  set inst [$block findInst $name]
+  set term [input_term $inst]
+  set pins [dict get $branches $name]
+  set lateness [expr {[mean_arrival $pins] - $target}]
+  set term_name $name/[[$term getMTerm] getName]
+  set wanted [expr {[arrival $term_name] - $lateness}]
+  lassign [$term getAvgXY] found x y
+  set own [$term getNet]
+  set below [tree_nets [[output_term $inst] getNet]]
+  set best ""
+  set best_cost 1e30
+  foreach net $ungated {
+    if {$net in $below} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal] && [[$pin getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      lassign [$pin getAvgXY] found px py
+      if {!$found} {
+        continue
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+      set early [expr {$::env(SRAM_TAP_EARLY) + $::env(SRAM_TAP_PS_PER_UM) * $distance / $micron}]
+      set room [expr {$wanted - $early - [arrival $pin_name]}]
+      set cost [expr {$room + $::env(SRAM_TAP_PS_PER_UM) * $distance / $micron}]
+      if {$room >= 0 && $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_distance $distance
+        set best_xy [list $px $py]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts [format "cts: branch %s, %+.1f ps from the registers' mean, has no earlier tap" $name $lateness]
+    continue
+  }
+  lappend choices $name $term $best $best_distance $best_xy $lateness
+}
+foreach {name term best best_distance best_xy lateness} $choices {
+  lassign $best_xy x y
+  set safe [string map {. _ [ _ ] _ \\ {}} $name]
+  clock_buffer $::env(CTS_SRAM_BUFFER) clkbuf_late_$safe $best $term $x $y
+  lappend retapped $name
+  puts [format "cts: branch %s, %+.1f ps from the registers' mean, taps %s %.1f um away" \
+    $name $lateness [$best getName] [expr {$best_distance / double($micron)}]]
+}
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+proc late_chain_length {name} {
+  global block
+  set prefix clkdly_late_[string map {. _ [ _ ] _ \\ {}} $name]
+  set count 0
+  while {[$block findInst ${prefix}_$count] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+set open [concat $retapped $early_branches]
+set last_step [dict create]
+for {set round 0} {[llength $open] && $round < $::env(SRAM_CHAIN_MAX)} {incr round} {
+  set before [dict create]
+  set still {}
+  foreach name $open {
+    set now [mean_arrival [dict get $branches $name]]
+    set tolerance $::env(GATE_CHAIN_TOLERANCE)
+    if {[dict exists $last_step $name]} {
+      set tolerance [expr {max($tolerance, [dict get $last_step $name] / 2.0)}]
+    }
+    if {$now >= $target - $tolerance} {
+      continue
+    }
+    dict set before $name $now
+    set term [input_term [$block findInst $name]]
+    lassign [$term getAvgXY] found x y
+    set prefix clkdly_late_[string map {. _ [ _ ] _ \\ {}} $name]
+    clock_buffer $::env(SRAM_CHAIN_BUFFER) ${prefix}_[late_chain_length $name] [$term getNet] $term $x $y
+    lappend still $name
+  }
+  set open $still
+  estimate_parasitics -placement
+  foreach name $open {
+    dict set last_step $name [expr {[mean_arrival [dict get $branches $name]] - [dict get $before $name]}]
+  }
+}
+foreach name [concat $retapped $early_branches] {
+  set pins [dict get $branches $name]
+  puts [format "cts: branch %s, registers now at %.1f ps, %+.1f ps from the registers' mean, %d delay buffers" \
+    $name [mean_arrival $pins] [expr {[mean_arrival $pins] - $target}] [late_chain_length $name]]
+}
+
 # Some of the tree's loads and wire buffers land over the SRAMs, up to half
 # an SRAM's width from the nearest row.
 detailed_placement -max_displacement {80 40}

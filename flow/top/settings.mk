@@ -78,7 +78,7 @@ HOLD_MARGIN := 10
 # CLOCK TREE
 # Both clocks' trees run on M4 to M6. The x16 root drives the core clock's
 # trunk across the 400 um die.
-CTS_VARS := CLOCK_LAYERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER SRAM_TAP_EARLY SRAM_TAP_PS_PER_UM SRAM_CHAIN_BUFFER SRAM_CHAIN_TOLERANCE SRAM_CHAIN_MAX GATE_CHAIN_TOLERANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN DONT_USE
+CTS_VARS := CLOCK_LAYERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER SRAM_TAP_EARLY SRAM_TAP_PS_PER_UM SRAM_CHAIN_BUFFER SRAM_CHAIN_TOLERANCE SRAM_CHAIN_MAX GATE_CHAIN_TOLERANCE LATE_TOLERANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN DONT_USE
 CLOCK_LAYERS := M4-M6
 CLOCK_WIRE_LAYER := M5
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
@@ -96,6 +96,10 @@ SRAM_CHAIN_MAX := 40
 # A clock gate's registers may arrive this much before the registers' mean
 # on average before the gate gets delay buffers at its clock pin.
 GATE_CHAIN_TOLERANCE := 30
+# A leaf buffer or clock gate whose registers arrive on average more than
+# this after the registers' mean is fed from an earlier tree pin, and one
+# this much before it gets delay buffers (the clock tree stage).
+LATE_TOLERANCE := 40
 CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 30
 # Tiles and clock gates: at most four under one buffer, within 50 um.
