@@ -87,13 +87,17 @@ CONGESTION_ITERATIONS := 10
 # 2,004 cells rather than 962, and the new detailed route still had 13,551
 # violations after its fifth pass (176 with the delay cells), so it was
 # stopped.
-# Nets longer than 60 um are buffered as well: on run 015's routed tile, a
-# scratch repair with that limit left 4 pins over the slew limit in the
-# extraction, against 34 with 100 um and 58 with none, for 359, 79 and 52
-# new buffers (+1.0%, +0.3% and +0.2% of cell area).
+# No longest wire is set for the slew repair (ECO_MAX_WIRE_LENGTH empty).
+# On run 015's routed tile, a scratch repair with 60 um left 4 pins over
+# the slew limit in the extraction, against 34 with 100 um and 58 with
+# none, for 359, 79 and 52 new buffers (+1.0%, +0.3% and +0.2% of cell
+# area). But the full eco stage with 60 um (1,262 cells changed) gave a
+# new detailed route that met 33,176 violations in its first pass and
+# still had 551 after its 13th, two hours in, and it was stopped; without
+# the limit the stage changed 952 cells.
 ECO_VARS := ECO_SLEW_MARGIN ECO_MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS
 ECO_SLEW_MARGIN := 10
-ECO_MAX_WIRE_LENGTH := 60
+ECO_MAX_WIRE_LENGTH :=
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
 ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
