@@ -381,10 +381,10 @@ dict for {name pins} $gates {
 # a buffer at that pin and repeaters on the wire. Those branches and each
 # one that arrives more than LATE_TOLERANCE ps before the mean then get
 # delay buffers at their input as the early gates do, to within
-# GATE_CHAIN_TOLERANCE ps of the mean. In the scratch build, 16 branches
-# were late and 18 early; 14 late ones were moved (two clock gates found
-# no tap early enough), and the 32 ended between 30 and 12 ps before the
-# mean with 89 delay buffers and 14 tap buffers.
+# GATE_CHAIN_TOLERANCE ps of the mean. In the scratch build's clock tree
+# stage with this section, 14 of 107 branches were late (by 43.4 to
+# 331.3 ps) and none early; all 14 were moved and ended between 29.4 and
+# 12.5 ps before the mean, with 14 tap buffers and 64 delay buffers.
 proc branch_flops {inst} {
   global clock_pins
   set pins {}
