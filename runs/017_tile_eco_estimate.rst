@@ -5,11 +5,13 @@ The whole tile rebuilt by make from its RTL (commit 3e23e46, tile RTL
 unchanged since ed5b07a) on a new machine with an empty build folder:
 ``make tile-gds tile-views THREADS=8`` from synthesis to the detailed
 route, on the flow of commit a0ebff3, and the eco stage on from there at
-six threads (``THREADS=6``, with ``ECO_MAX_WIRE_LENGTH`` empty on the
-command line, in a copy of the checkout at commit 9132bc2, which commit
-f8a0a5f then made the tile's setting), and then the whole ``signoff run signoff/gbp_tile.toml -j 6 --record
---out build/signoff/gbp_tile_017``, on that layout copied into the build
-folder (the stages' input hashes are those of commit f8a0a5f).
+six threads through the swap, final, GDS and views stages
+(``THREADS=6``, with ``ECO_MAX_WIRE_LENGTH`` empty on the command line,
+in a copy of the checkout at commit 9132bc2, which commit f8a0a5f then
+made the tile's setting), and then the whole ``signoff run
+signoff/gbp_tile.toml -j 6 --record --out build/signoff/gbp_tile_017`` on
+that layout, copied into the build folder (the stages' input hashes are
+those of commit f8a0a5f).
 
 .. image:: images/017_tile_final.png
 

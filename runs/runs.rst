@@ -27,9 +27,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 014 top   global route (C)   -292.6 -102554 -246.5 1,150    n/a 107,384  014_top_trials
 015 tile  sign-off run       +17.4  0       +8.3   0        0   5,960    015_tile_swap
 016 top   sign-off (part)    -165.8 -10290  -23.2  1,150    0   108,380  016_top_swap
-017 tile  eco, route unended +3.8*  0*      +10.0* 0        n/a 5,901*   017_tile_eco_estimate
+017 tile  sign-off run       +17.5  0       +9.1   0        0   5,964    017_tile_eco_estimate
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 
-\* Run 017: slack as the eco stage's repair read it, on its estimate of the
-nets that it changed, since its new detailed route had not ended; the area
-is the global route's.
