@@ -62,7 +62,9 @@ The top flow has three changes since run 016 that no full top run has
 taken yet: the register clock's scan chain (scan_in[23] to scan_out[23])
 is timed against its own clock in both modes (on run 016's final layout
 this took scan_in[23] into reg_ack's scan input from -165.8 ps to
-+4,433 ps, a timing of the constraints alone); inputs that buffer_ports
++4,433 ps, a timing of the constraints alone; the constraints rest on the
+stitch giving the register clock's flops the last chain, which no check
+guards yet); inputs that buffer_ports
 leaves out, such as scan_mode, get a buffer at their pin and a repair
 with the case analysis lifted (run 016's worst slew, 2.124 ns at
 _51598_/B, was on scan_mode's net); and the clock tree stage feeds leaf
