@@ -8,7 +8,7 @@ include $(LEVEL_SETTINGS)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth scan floorplan pdn gpl place cts grt drt eco swap final gds views rc
+.PHONY: FORCE synth scan floorplan pdn gpl place cts grt drt eco slew swap final gds views rc
 
 BUILD ?= build
 THREADS ?= 4
@@ -145,16 +145,38 @@ $(OUT)/eco/eco.odb: $(OUT)/eco/inputs.sha
 	  cp $$input $@; \
 	fi
 
+# SLEW REPAIR ON EXTRACTED WIRES
+# Nets whose far loads are over the slew target on the extraction of the
+# repaired route are split by a buffer half way, and only they are routed
+# again, SLEW_ROUNDS times (each round in slew/roundN, on the last round's
+# database).
+SLEW_ROUNDS ?= 1
+slew: $(OUT)/slew/slew.odb
+$(OUT)/slew/inputs.sha: $(OUT)/eco/eco.odb FORCE
+	@$(call stamp,$(SLEW_VARS) SLEW_ROUNDS $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/slew.tcl $(MACRO_FILES)
+$(OUT)/slew/slew.odb: $(OUT)/slew/inputs.sha
+	rm -rf $@ $(@D)/round*
+	input=$(OUT)/eco/eco.odb; \
+	for round in $$(seq 1 $(SLEW_ROUNDS)); do \
+	  STAGE_DIR=$(@D)/round$$round STAGE_INPUT=$$input STAGE_TIMING=0 CORNERS=slow \
+	    $(RUN) $(@D)/round$$round/extract.log $(OPENROAD) flow/common/extract.tcl || exit 1; \
+	  STAGE_DIR=$(@D)/round$$round STAGE_INPUT=$$input STAGE_TIMING=1 CLOCK_TREE_BUILT=1 \
+	    $(RUN) $(@D)/round$$round/slew.log $(OPENROAD) flow/common/slew.tcl || exit 1; \
+	  input=$(@D)/round$$round/slew.odb; \
+	done; \
+	cat $(@D)/round*/summary.txt > $(@D)/summary.txt; \
+	cp $$input $@
+
 # THRESHOLD SWAP ON EXTRACTED WIRES
 # Setup and slew are repaired on the extraction of the repaired route by
 # threshold swaps alone, which move no cell and change no wire.
 swap: $(OUT)/swap/swap.odb
-$(OUT)/swap/inputs.sha: $(OUT)/eco/eco.odb FORCE
+$(OUT)/swap/inputs.sha: $(OUT)/slew/slew.odb FORCE
 	@$(call stamp,$(SWAP_VARS) $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/swap.tcl $(MACRO_FILES)
 $(OUT)/swap/swap.odb: $(OUT)/swap/inputs.sha
 	rm -f $@ $(@D)/routed.spef
-	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/eco/eco.odb STAGE_TIMING=0 CORNERS=slow $(RUN) $(@D)/extract.log $(OPENROAD) flow/common/extract.tcl
-	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/eco/eco.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 $(RUN) $(@D)/swap.log $(OPENROAD) flow/common/swap.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/slew/slew.odb STAGE_TIMING=0 CORNERS=slow $(RUN) $(@D)/extract.log $(OPENROAD) flow/common/extract.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/slew/slew.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 $(RUN) $(@D)/swap.log $(OPENROAD) flow/common/swap.tcl
 
 # WIRE CALIBRATION
 # make LEVEL-rc sets the placement estimate of wire parasitics against the

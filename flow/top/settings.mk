@@ -141,6 +141,17 @@ ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
 ECO_HOLD_CELLS :=
 
+# SLEW REPAIR ON EXTRACTED WIRES
+# Nets with loads over SLEW_TARGET ps on the repaired route's extraction
+# are split half way by a SLEW_BUFFER (flow/common/slew.tcl). The target
+# lies 30 ps under the Liberty's limit of 320 ps, for the new route and the
+# sign-off command's extraction; the threshold swaps after it still take
+# drivers of pins over the limit to their fastest threshold.
+SLEW_VARS := SLEW_TARGET SLEW_BUFFER
+SLEW_TARGET := 290
+SLEW_BUFFER := BUFx4_ASAP7_75t_R
+SLEW_ROUNDS := 1
+
 # THRESHOLD SWAP ON EXTRACTED WIRES
 # Setup is repaired to 30 ps on the repaired route's own extraction by
 # threshold swaps alone, and the drivers of pins over the slew limit take

@@ -1,0 +1,219 @@
+source flow/common/open.tcl
+set_routing_layers -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# SLEW REPAIR ON THE ROUTED WIRES
+# The resizer judges a net's slew at its driver. On a long routed net the
+# wire's own resistance slows the edge on its way, so the far loads of a
+# net whose driver is fast enough still break the limit: in run 017's
+# sign-off extraction of the tile, place6689 (BUFx5) had 104.9 ps at its
+# output and 384.7 ps at _34050_/A2, and all eleven nets over the limit
+# were of that kind (driver slew 20 to 237 ps). Their routes were two to
+# three times their pins' half perimeter (net6689: 298 um of wire, 97 um
+# of half perimeter), detours of a global route that overflowed.
+# This stage splits each such net: a buffer goes half way from the driver
+# towards the loads over SLEW_TARGET, and takes every load beyond that
+# point, so that each half carries about half the wire. Only the split
+# nets are routed again; every other wire stays as the detailed router
+# left it. A split net can detour again in the crowded rows, so a level
+# may run the stage more than once (SLEW_ROUNDS).
+
+proc slew_summary {tag} {
+  set handle [open $::env(STAGE_DIR)/summary.txt a]
+  foreach corner {slow fast} {
+    puts $handle [format "%-8s %-5s setup worst %8.1f ps  total %10.1f ps  hold worst %8.1f ps" $tag $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+  report_check_types -max_slew -max_capacitance -violators > $::env(STAGE_DIR)/electrical_$tag.rpt
+  set count 0
+  foreach line [split [exec cat $::env(STAGE_DIR)/electrical_$tag.rpt] "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      incr count
+    }
+  }
+  puts $handle [format "%-8s electrical violations %d (slew and capacitance, both corners)" $tag $count]
+  close $handle
+}
+
+# PARASITICS
+# The extraction of the input database, made by flow/common/extract.tcl in
+# a session of its own, as for the swap stage.
+read_spef $::env(STAGE_DIR)/routed.spef
+file delete $::env(STAGE_DIR)/summary.txt
+slew_summary routed
+
+# PINS OVER THE TARGET
+# The target lies below the Liberty limit (320 ps), since the new route
+# differs from the old and the sign-off extraction from the flow's.
+set_max_transition $::env(SLEW_TARGET) [current_design]
+report_check_types -max_slew -violators > $::env(STAGE_DIR)/targets.rpt
+set far [dict create]
+set far_net [dict create]
+foreach line [split [exec cat $::env(STAGE_DIR)/targets.rpt] "\n"] {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  set name [lindex $line 0]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "slew: no pin $name in the design"
+  }
+  set term [sta::sta_to_db_pin $pin]
+  set net [$term getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "slew: $name is on clock net [$net getName], left to the clock tree"
+    continue
+  }
+  if {![$term isInputSignal]} {
+    # Its loads are over the target too and split the net.
+    puts "slew: $name is a driver over the target"
+    continue
+  }
+  dict lappend far [$net getName] $term
+  dict set far_net [$net getName] $net
+}
+# A design limit above the Liberty's leaves the Liberty's in force again.
+set_max_transition 1e6 [current_design]
+
+proc term_xy {term} {
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    set box [[$term getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# ROUTE TRACKING
+# The global router follows the edits, so that the split nets get new
+# guides and every other net keeps its own.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# SPLITS
+set master [[ord::get_db] findMaster $::env(SLEW_BUFFER)]
+if {$master eq "NULL"} {
+  error "slew: no cell $::env(SLEW_BUFFER)"
+}
+set dirty [dict create]
+set added {}
+set index 0
+set handle [open $::env(STAGE_DIR)/splits.txt w]
+dict for {name terms} $far {
+  set net [dict get $far_net $name]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} {
+    puts "slew: net $name has no driving cell, left as it is"
+    continue
+  }
+  lassign [term_xy $driver] dx dy
+  set cx 0.0
+  set cy 0.0
+  foreach term $terms {
+    lassign [term_xy $term] x y
+    set cx [expr {$cx + $x / double([llength $terms])}]
+    set cy [expr {$cy + $y / double([llength $terms])}]
+  }
+  set vx [expr {$cx - $dx}]
+  set vy [expr {$cy - $dy}]
+  set span [expr {$vx * $vx + $vy * $vy}]
+  # The loads that lie beyond the half-way point along the driver's line
+  # to the far loads' centre move to the buffer, the far loads always.
+  set moved $terms
+  foreach term [$net getITerms] {
+    if {$term eq $driver || $term in $terms || ![$term isInputSignal]} {
+      continue
+    }
+    lassign [term_xy $term] x y
+    if {$span > 0 && (($x - $dx) * $vx + ($y - $dy) * $vy) / $span >= 0.5} {
+      lappend moved $term
+    }
+  }
+  set bx [expr {round($dx + 0.5 * $vx)}]
+  set by [expr {round($dy + 0.5 * $vy)}]
+  # Names go on from those of an earlier round.
+  incr index
+  while {[$block findInst slew_buffer_$index] ne "NULL" || [$block findNet slew_net_$index] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block $master slew_buffer_$index]
+  $inst setLocation $bx $by
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block slew_net_$index]
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $net
+    } elseif {[$term isOutputSignal]} {
+      $term connect $output
+    }
+  }
+  foreach term $moved {
+    $term disconnect
+    $term connect $output
+  }
+  lappend added $inst
+  dict set dirty $name $net
+  dict set dirty [$output getName] $output
+  puts $handle [format "%s driver %s span %.1f um, %d of %d loads to slew_buffer_%d at (%.2f, %.2f)" \
+    $name [[$driver getInst] getName] [expr {sqrt($span) / $micron}] [llength $moved] \
+    [expr {[llength [$net getITerms]] + [llength $moved] - 2}] $index [expr {$bx / double($micron)}] [expr {$by / double($micron)}]]
+}
+close $handle
+global_connect
+
+# LEGALISATION
+# Every other cell is locked, so that only the new buffers move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set handle [open $::env(STAGE_DIR)/summary.txt a]
+puts $handle [format "buffers added %d (%s); nets split %d" [llength $added] $::env(SLEW_BUFFER) [llength $added]]
+close $handle
+
+# ROUTE
+# The split nets lose their wires and are routed again from their new
+# guides; every other net keeps its wires.
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+foreach net [dict values $dirty] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+detailed_route \
+  -output_drc $::env(STAGE_DIR)/drc.rpt \
+  -output_maze $::env(STAGE_DIR)/maze.log \
+  -drc_report_iter_step 10 \
+  -save_guide_updates \
+  -verbose 1
+check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt
+write_db $::env(STAGE_DIR)/slew.odb
+
+# RESULT
+# The new route's extraction, for the summary only: the next stage
+# extracts the written database again in a session of its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/rerouted.spef
+read_spef $::env(STAGE_DIR)/rerouted.spef
+slew_summary rerouted
+puts [exec cat $::env(STAGE_DIR)/summary.txt]
