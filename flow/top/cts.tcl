@@ -191,6 +191,52 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
+# REGISTERS ON TRUNK NETS
+# The tree builder leaves a few registers on nets that also feed tree
+# buffers, repeaters or clock gates. In run 018's clock tree stage
+# bus_tile[0] hung on a repeater's output (max_length31258, BUFx24)
+# with 140 ps of clock slew at TT on the placement estimate, and
+# beat_values[32] and group_select[0] on inner nets of the tree (83 and
+# 65 ps), against sign-off's 60 ps at TT. Each register on such a net
+# whose clock pin is over TRUNK_SLEW ps at the slow corner gets a buffer
+# of its own at its pin (CTS_SRAM_BUFFER), so that the net sees one small
+# pin near its register.
+proc feeds_tree {net} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set master [[$term getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set trunk_registers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set master [get_full_name [get_lib_cells -of_objects [get_cells [get_full_name [$pin instance]]]]]
+  if {![string match *SDFH* $master]} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $::env(TRUNK_SLEW)} {
+    continue
+  }
+  set term [sta::sta_to_db_pin $pin]
+  if {[feeds_tree [$term getNet]]} {
+    lappend trunk_registers $term $slew
+  }
+}
+foreach {term slew} $trunk_registers {
+  lassign [$term getAvgXY] found x y
+  set name [[$term getInst] getName]
+  puts [format "cts: register %s, %.1f ps of clock slew on %s, gets its own buffer" $name $slew [[$term getNet] getName]]
+  clock_buffer $::env(CTS_SRAM_BUFFER) clkbuf_trunk_[string map {. _ [ _ ] _ \\ {} $ _} $name] [$term getNet] $term $x $y
+}
+puts [format "cts: %d registers on trunk nets over %s ps given a buffer" [expr {[llength $trunk_registers] / 2}] $::env(TRUNK_SLEW)]
+estimate_parasitics -placement
+
 # DELAY CHAINS
 # Buffers go in at each early SRAM's pin, one a round for every SRAM still
 # early, until each arrives within half its last buffer's delay (and at

@@ -78,7 +78,7 @@ HOLD_MARGIN := 10
 # CLOCK TREE
 # Both clocks' trees run on M4 to M6. The x16 root drives the core clock's
 # trunk across the 400 um die.
-CTS_VARS := CLOCK_LAYERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER SRAM_TAP_EARLY SRAM_TAP_PS_PER_UM SRAM_CHAIN_BUFFER SRAM_CHAIN_TOLERANCE SRAM_CHAIN_MAX GATE_CHAIN_TOLERANCE LATE_TOLERANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN DONT_USE
+CTS_VARS := CLOCK_LAYERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER SRAM_TAP_EARLY SRAM_TAP_PS_PER_UM SRAM_CHAIN_BUFFER SRAM_CHAIN_TOLERANCE SRAM_CHAIN_MAX GATE_CHAIN_TOLERANCE LATE_TOLERANCE TRUNK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN DONT_USE
 CLOCK_LAYERS := M4-M6
 CLOCK_WIRE_LAYER := M5
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
@@ -90,7 +90,10 @@ CTS_SRAM_BUFFER := BUFx4_ASAP7_75t_L
 # up what is left to within 10 ps.
 SRAM_TAP_EARLY := 60
 SRAM_TAP_PS_PER_UM := 2
-SRAM_CHAIN_BUFFER := BUFx2_ASAP7_75t_L
+# The chain's last buffer drives the SRAM's clock pin (25 fF): with BUFx2
+# the SRAMs' clock pins read 76 to 79 ps at TT on the placement estimate of
+# run 018's clock tree stage, against sign-off's 60 ps.
+SRAM_CHAIN_BUFFER := BUFx4_ASAP7_75t_L
 SRAM_CHAIN_TOLERANCE := 10
 SRAM_CHAIN_MAX := 40
 # A clock gate's registers may arrive this much before the registers' mean
@@ -100,6 +103,10 @@ GATE_CHAIN_TOLERANCE := 30
 # this after the registers' mean is fed from an earlier tree pin, and one
 # this much before it gets delay buffers (the clock tree stage).
 LATE_TOLERANCE := 40
+# A register on a net that also feeds tree buffers, repeaters or clock
+# gates gets a buffer of its own when its clock pin is over this at the
+# slow corner (the clock tree stage; sign-off's limit is 60 ps at TT).
+TRUNK_SLEW := 60
 CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 30
 # Tiles and clock gates: at most four under one buffer, within 50 um.
