@@ -28,5 +28,7 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 015 tile  sign-off run       +17.4  0       +8.3   0        0   5,960    015_tile_swap
 016 top   sign-off (part)    -165.8 -10290  -23.2  1,150    0   108,380  016_top_swap
 017 tile  sign-off run       +17.5  0       +9.1   0        0   5,964    017_tile_eco_estimate
+018 top   detailed route     -307.1 -81944  -125.5 990      n/a n/a      018_top_make_route
+019 tile  sign-off run       +16.7  0       +8.9   0        0   5,971    019_tile_slew
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 

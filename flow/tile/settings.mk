@@ -112,7 +112,7 @@ ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 # flow's count of pins over the limit from 74 to 15 (both corners), but
 # some split nets were routed with long detours (slew_net_10: 242 um of
 # wire for 34 um of half perimeter, 474 ps at its far loads), so the tile
-# runs two rounds.
+# runs two rounds: the second split 11 nets and left 3 (run 019).
 SLEW_VARS := SLEW_TARGET SLEW_BUFFER
 SLEW_TARGET := 290
 SLEW_BUFFER := BUFx4_ASAP7_75t_R

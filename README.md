@@ -10,36 +10,35 @@ ten SRAMs, schedules the messages and folds the results into the beliefs.
 
 **Status: not signed off.** The tile runs through our own flow to a routed,
 repaired, filled and extracted layout with GDS and hand-off views, and its
-whole sign-off run (run 017, the flow of commit f8a0a5f) passes every check
-but electrical: setup +17.5 ps at SS and hold +9.1 ps, DRC, LVS by
-connectivity, clocks and IR drop pass, and 44 pins exceed the 320 ps slew
-limit at SS (worst 384.7 ps), the far loads of long routed nets (run 015:
-70 pins, worst 381 ps). Setup closed with a new stage, swap,
-which repairs setup, slew and hold on the routed extraction by threshold
-swaps alone (the kit's LVT, RVT and SLVT cells of one name share their
-layout but for the implant layers), so that no cell moves and no wire
-changes: it took the tile from -82.8 ps to +30.0 ps on the flow's
-extraction with 828 swaps.
+whole sign-off run (run 019, the flow of commit e2267be) passes every check
+but electrical: setup +16.7 ps at SS and hold +8.9 ps, DRC, LVS by
+connectivity, clocks and IR drop pass, and 3 pins exceed the 320 ps slew
+limit at each corner (worst 396.3 ps at SS), the loads on both sides of one
+buffer of the new slew stage (run 017: 44 pins, worst 384.7 ps). Setup
+closed with the swap stage, which repairs setup, slew and hold on the
+routed extraction by threshold swaps alone (the kit's LVT, RVT and SLVT
+cells of one name share their layout but for the implant layers), so that
+no cell moves and no wire changes.
 
-Run 017 rebuilt the tile by make from its RTL on a new machine (the flow
-of commit f8a0a5f) and repeated run 015 up to the detailed route wherever
-run 015 recorded a figure. It changes the eco stage, which had timed the nets that its
-repair made or changed with no wire at all (run 015's repair read
-+10.5 ps and no slew violation, and its new route -82.8 ps and 96 pins
-over the limits): the repair now reads the extraction over a placement
-estimate. Its new route read -79.7 ps and 74 pins, and after the swap
-stage the whole sign-off run ended SIGNOFF OPEN, with every group
-passing but electrical: setup +17.5 ps at SS, hold
-+9.1 ps at FF, and 44 pins over the slew limit at SS (worst 384.7 ps),
-33 at TT and 39 at FF, where run 015 had 70, 55 and 67. A longest wire
-of 60 um for the slew repair, which a scratch repair had chosen, made the
-new detailed route fail to converge in two hours, and was dropped.
+Run 019 takes run 017's repaired route through a new stage, slew, which
+splits every net whose far loads are over 290 ps on the routed
+extraction with a buffer half way and routes only those nets again. Run
+017's pins over the limit were the far ends of long routed nets, routed
+at two to three times their pins' half perimeter around the gcells that
+the tile's global route leaves over capacity in the schedule's register
+field; the resizer judges a net's slew at its driver and left them. Two
+rounds split 54 and 11 nets and took the flow's count from 74 to 3. The
+three pins left share one buffer whose loads lie on both sides of it; a
+split that gives each side its own buffer was written and tried in a
+third round by hand, not finished in this session, and is not committed.
+The tile's hold, +8.9 ps against 8 ps, leaves little for flat timing
+across the hierarchy, which has not been run on this tile.
 
 The top (run 016) is run 012's repaired and routed top taken through the
 same swap stage and the final and GDS stages, each by its stage's recipe
 but invoked directly, not by make: make would rebuild the top from its
-scan stage after the flow changes since run 012, a run of about four
-hours that has not been made. Its swaps were timed on the tile views of
+scan stage after the flow changes since run 012, which run 018 then
+did as far as the detailed route (below). Its swaps were timed on the tile views of
 run 008, on which run 012 was built, and its sign-off run read the tile
 of run 015, whose LEF and pins are those of run 008. A partial sign-off
 run on it (every group that judges the layout, DRC included) passes
@@ -58,23 +57,30 @@ few hundred picoseconds longer on routes. RTL freeze is declared at
 commit 3e23e46 (below). Every open item stands in `signoff/pending` with
 its figure.
 
-The top flow has three changes since run 016 that no full top run has
-taken yet: the register clock's scan chain (scan_in[23] to scan_out[23])
-is timed against its own clock in both modes (on run 016's final layout
-this took scan_in[23] into reg_ack's scan input from -165.8 ps to
-+4,433 ps, a timing of the constraints alone; the constraints rest on the
-stitch giving the register clock's flops the last chain, which no check
-guards yet); inputs that buffer_ports
-leaves out, such as scan_mode, get a buffer at their pin and a repair
-with the case analysis lifted (run 016's worst slew, 2.124 ns at
-_51598_/B, was on scan_mode's net); and the clock tree stage feeds leaf
-buffers and clock gates whose registers arrive over 40 ps after the
-registers' mean from earlier tree pins and delays early ones (in a
-scratch build to the clock tree on tile views estimated from the tile's
-global route, 14 of 107 branches were 43.4 to 331.3 ps late, and all 14
-ended 12.5 to 29.4 ps before the mean; not yet routed). Earlier trials that changed no setting: run 013 (the tile
-with calibrated wire estimates) and run 014 (three top variants to global
-route).
+The top was rebuilt by make on the current flow in run 018 (commit
+0d744d4, on run 017's tile views), with the three top flow changes
+since run 016: the register clock's scan chain (scan_in[23] to
+scan_out[23]) timed against its own clock in both modes (the constraints
+rest on the stitch giving the register clock's flops the last chain,
+which no check guards yet), a buffer at scan_mode's pin with a placement
+repair under lifted case analysis, and the clock tree stage's late and
+early branches, fed from earlier tree pins or delayed. It was routed
+(140 minutes, no violation left) and stopped as its eco stage began,
+since the tile of run 019 changes the top's inputs; it has no sign-off
+run. Its routed extraction before repair (the flow's constraints) read
+setup -307.1 ps at SS, hold -125.5 ps at FF, 72 register clock pins over
+60 ps at TT (worst 304.8 ps) and 76 of 833 port registers more than
+50 ps from the mean (+115.6 to -66.1 ps): the clock tree's plan, balanced
+on placement estimates, is undone by the routes of its nets, which the
+crowded rows of the band give long detours and the low, resistive layers
+(a 16-pin leaf net of 44 by 10 um routed with 158.5 um of wire, 249 ps
+at its registers; 57 ps on the estimate). The clock tree stage of commit
+f44ae82 gives registers on trunk and repeater nets a buffer of their own
+and the SRAMs' delay chains BUFx4 (their clock pins read 76 to 79 ps at
+TT on run 018's estimate); a top rebuild on that commit and run 019's
+tile views was started and had not ended at this commit. Earlier trials
+that changed no setting: run 013 (the tile with calibrated wire
+estimates) and run 014 (three top variants to global route).
 
 ![Routed top](runs/images/016_top_final.png)
 
@@ -85,36 +91,37 @@ clock buffers green.
 
 ## Targets and results
 
-Figures are from the runs named. Run 017 is the whole sign-off run on the
-tile rebuilt by make from its RTL on the flow of commit f8a0a5f. Run 015 is the whole sign-off run on the
-tile, rebuilt by make from the scan stage on the flow of commit 1c2997a
-(tile RTL unchanged since ed5b07a). Run 016 is run 012's routed top (RTL of
-commit 3e23e46, flow of dc1c39a) through the swap, final and GDS stages of
-commit 1c2997a, invoked directly (see the status above), judged by a
+Figures are from the runs named. Run 019 is the whole sign-off run on the
+tile of run 017 taken by make through the slew stage on the flow of commit
+e2267be; run 017 is the tile rebuilt by make from its RTL on the flow of
+commit f8a0a5f (tile RTL unchanged since ed5b07a). Run 016 is run 012's
+routed top (RTL of commit 3e23e46, flow of dc1c39a) through the swap,
+final and GDS stages of commit 1c2997a, invoked directly, judged by a
 partial run of the sign-off command (every group that judges the layout,
-DRC included) with the tile of run 015. Runs 008 to 012 are on older
-flows, 009 and earlier on older top RTL.
+DRC included) with the tile of run 015; run 018's make-built top has no
+sign-off run (above). Runs 008 to 012 are on older flows, 009 and earlier
+on older top RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile +17.5 ps setup at SS, +9.1 ps hold at FF (routed, sign-off extraction): met | 017 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile +16.7 ps setup at SS, +8.9 ps hold at FF (routed, sign-off extraction): met | 019 |
 | | | top -165.8 ps setup at SS, -23.2 ps hold at FF, -7.4 ps hold at SS, -171.5 ps shift-mode output hold at SS (run 012's routed top after the swap stage); flat timing with the tiles: -151.0 ps setup at SS, -23.2 ps hold at FF | 016 |
-| slew | 320 ps | tile 44 pins over at SS, worst 384.7 ps (33 at TT, 39 at FF) | 017 |
+| slew | 320 ps | tile 3 pins over at SS, worst 396.3 ps (3 at TT, 3 at FF) | 019 |
 | | | top 200 pins over at SS, worst 2.124 ns | 016 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 015 |
 | tile interval | 48 cycles | 48 cycles | 015 |
 | sweep time, 128 factors | 1,536 cycles | 1,536 cycles | top bench, workload run |
-| stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 789.0 to 846.0 ps (routed, extracted, `make check-stage-balance`) | 017 |
-| tile utilisation | 58%, routed | 58.7% (5,964.0 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 017 |
-| SLVT share | at most 35% a level | tile 8.53% of 47,175 cells, top 6.79% of 71,474 (`make check-vt`) | 017, 016 |
-| scan chains | at most 700 flops | tile 16 chains of 301 or 302, shifted through (4,827 flops); top 24 of at most 396, shifted through with the tiles' 128 (152 chains, 47,764 flops, `make check-scan`) | 017, 016 |
+| stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 789.0 to 843.9 ps (routed, extracted, `make check-stage-balance`) | 019 |
+| tile utilisation | 58%, routed | 58.8% (5,970.6 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 019 |
+| SLVT share | at most 35% a level | tile 8.57% of 47,240 cells, top 6.79% of 71,474 (`make check-vt`) | 019, 016 |
+| scan chains | at most 700 flops | tile 16 chains of 301 or 302, shifted through (4,827 flops); top 24 of at most 396, shifted through with the tiles' 128 (152 chains, 47,764 flops, `make check-scan`) | 019, 016 |
 | top outline | 1.25:1, long side south | 418.8 x 335.1 um | 011, 012 |
 | channels | at most 10 um | 9.99 um | 011, 012 |
-| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.11% with ideal supplies on its M9 pins | 015, 016 |
+| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.11% with ideal supplies on its M9 pins | 019, 016 |
 | routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 012 |
-| clock skew | sign-off's limits | tile 79.4 ps, port skew 43.7 ps | 015 |
+| clock skew | sign-off's limits | tile 80.7 ps, port skew 44.7 ps, clock slew 34.3 ps | 019 |
 | | | top port skew 121.7 ps at SS (limit 50 ps), clock slew 219.0 ps at TT on 62 pins (limit 60 ps) | 016 |
-| power | | tile 10.11 mW in the tile bench's run; top 155.9 mW in the top bench's run, each tile counted at 10.1 mW | 017, 016 |
+| power | | tile 10.12 mW in the tile bench's run; top 155.9 mW in the top bench's run, each tile counted at 10.1 mW | 019, 016 |
 | mutants | 26 of 30, 14 of 20 in control | tile 27/30 and 15/20, top 29/30 and 20/20 | 015, bench on c30ee4a |
 | coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.85% and 99.38% | 015, bench on c30ee4a |
 
@@ -179,7 +186,10 @@ counts as signed off.
 Each level runs the stages synth, scan, floorplan, pdn, gpl, place, cts,
 grt, drt, eco (repair on the routed database's own extraction and a new
 detailed route, ECO_ROUNDS times, one by default; the top takes its
-changed nets' guides from a fresh global route), swap (setup and slew
+changed nets' guides from a fresh global route), slew (nets whose far
+loads are over 290 ps on the extraction split by a buffer half way, and
+only they routed again, SLEW_ROUNDS times: two on the tile, one on the
+top, where the stage has not yet run), swap (setup and slew
 repaired on the extraction of that route by threshold swaps alone, which
 move no cell and change no wire, since the kit's LVT, RVT and SLVT cells
 of one name share their layout but for the implant layers), final, gds
