@@ -251,12 +251,37 @@ foreach net [dict values $dirty] {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route \
-  -output_drc $::env(STAGE_DIR)/drc.rpt \
-  -output_maze $::env(STAGE_DIR)/maze.log \
-  -drc_report_iter_step 10 \
-  -save_guide_updates \
-  -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# pin of a net that was not split, beside a new buffer: on run 022's top,
+# two scan enable pins of feeder flops, ten minutes into the first pass.
+# The nets of the pins that it names then lose their wires too, and the
+# route starts again, at most three times; any other error
+# stops the stage.
+set retries 0
+while {[catch {tee -variable route_log {detailed_route \
+    -output_drc $::env(STAGE_DIR)/drc.rpt \
+    -output_maze $::env(STAGE_DIR)/maze.log \
+    -drc_report_iter_step 10 \
+    -save_guide_updates \
+    -verbose 1}} message]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {![string match *DRT-1231* $message] || ![llength $pins] || [incr retries] > 3} {
+    error $message
+  }
+  foreach {- pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "slew: no instance for pin $pin named by DRT-1231"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "slew: DRT-1231 on $pin, net [$net getName] routed again (retry $retries)"
+  }
+}
 check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt
 write_db $::env(STAGE_DIR)/slew.odb
 
