@@ -257,13 +257,16 @@ foreach net [dict values $dirty] {
 # The nets of the pins that it names then lose their wires too, and the
 # route starts again, at most three times; any other error
 # stops the stage.
+# tee runs its command as a list, without substitution: the command is
+# built with list.
+set route [list detailed_route \
+  -output_drc $::env(STAGE_DIR)/drc.rpt \
+  -output_maze $::env(STAGE_DIR)/maze.log \
+  -drc_report_iter_step 10 \
+  -save_guide_updates \
+  -verbose 1]
 set retries 0
-while {[catch {tee -variable route_log {detailed_route \
-    -output_drc $::env(STAGE_DIR)/drc.rpt \
-    -output_maze $::env(STAGE_DIR)/maze.log \
-    -drc_report_iter_step 10 \
-    -save_guide_updates \
-    -verbose 1}} message]} {
+while {[catch {tee -variable route_log $route} message]} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
   if {![string match *DRT-1231* $message] || ![llength $pins] || [incr retries] > 3} {
     error $message
