@@ -114,6 +114,102 @@ arrival against the registers' mean at SS (the tiles' clock pins left
 out); the three beat_values registers at +189.4 ps hang on one leaf of
 the register clock's tree.
 
-At the commit that adds these figures the build was in its eco stage;
-the slew, swap, final, GDS and views stages and the sign-off run
-follow.
+The routed lengths bear the trace out for this subtree: in
+``build/gbp_top/drt/drt.odb`` the gate's output net is routed with
+140.1 um of wire for its 36.3 um of half perimeter, and the branch net
+``clknet_2_0_0`` of the subtree with 180.9 um for 70.8 um (a scratch
+script summing each net's routed wire). The same count for feeder group
+2's operand subtree, whose guides are also five times its half
+perimeter, gives routes close to the half perimeter (73.4 um for 68.8,
+84.7 for 61.2): a guide sum alone overstates a detour.
+
+The eco stage
+-------------
+
+The eco stage's one round (``build/gbp_top/eco/round1/``) ran in this
+session from its start, since the earlier session had ended during its
+detailed route: 184 minutes at fourteen threads, about 20 of them for
+the repair. On the routed database's own extraction (the flow's
+constraints) the resizer buffered 712 nets over the slew limit (470
+buffers, 258 cells resized), repaired setup from -203.8 to -57.2 ps on
+its estimate (1,599 cells resized, 1,197 of them to another threshold,
+104 buffers, 21 clones) and hold at FF from -225.0 to -59.2 ps with
+2,750 hold buffers, stopping with RSZ-0064. Its summary
+(``build/gbp_top/eco/summary.txt``)::
+
+  routed   slow  setup worst   -320.6 ps  total   -92280.7 ps  hold worst   -195.3 ps
+  routed   fast  setup worst     76.0 ps  total        0.0 ps  hold worst   -183.9 ps
+  routed   electrical violations 1189 (slew and capacitance, both corners)
+  repaired slow  setup worst    -57.2 ps  total    -5972.3 ps  hold worst     10.3 ps
+  repaired fast  setup worst    169.5 ps  total        0.0 ps  hold worst    -59.2 ps
+  repaired electrical violations 82 (slew and capacitance, both corners)
+  cells new, resized or moved 9134; nets changed 16179
+
+Every wire was then destroyed and the whole top routed again on a fresh
+global route, which left 578 gcell edges over capacity
+(``build/gbp_top/eco/round1/congestion.rpt``; the drt stage's: 1,164):
+36 passes, from 48,484 violations after the first to none
+after the last (the last nine passes on one short between two nets on
+M2, in the west of the die, ran on one thread each).
+
+.. image:: images/022_top_eco.png
+
+The top after its eco stage, drawn by ``flow/common/picture.py`` from
+``build/gbp_top/eco/eco.odb``.
+
+The slew stage's extraction of that route (its round's
+``summary.txt``)::
+
+  routed   slow  setup worst   -305.2 ps  total   -38258.5 ps  hold worst     -7.5 ps
+  routed   fast  setup worst     90.0 ps  total        0.0 ps  hold worst    -39.3 ps
+  routed   electrical violations 320 (slew and capacitance, both corners)
+
+The total negative slack fell from -92.3 to -38.3 ns and hold at FF from
+-183.9 to -39.3 ps, but the worst setup slack came back to -305.2 ps:
+the repair was judged on the old routes, and a route from scratch is a
+new one. The worst paths on that extraction (a scratch session on
+``build/gbp_top/eco/eco.odb`` with it, slow and fast corners, the flow's
+constraints) run from the feeders' result registers over the band into
+the collector's ``collector_message_data`` registers: the worst,
+``u_feeder1.result_hold[265]`` to ``collector_message_data[265]``, spends
+325 ps and 184 ps in the last two buffers of a BUFx12 repeater chain
+(45 fF of wire on one of them), and its capturing clock arrives 161 ps
+before the launching one (628.4 against 789.7 ps). Six of the seven
+worst endpoints are such band bits; then the collector's first multiply
+stage (-135.8 ps). The hold misses at FF are the record unit's
+``beat_values`` registers (-39.3 ps at bit 197, down to -12.3 ps).
+
+The slew stage
+--------------
+
+Its round split 340 nets with 389 buffers (BUFx4). Its first detailed
+route stopped ten minutes into its first pass with DRT-1231 on two scan
+enable pins of feeder group 2's flops (``u_feeder2.result_hold[26]`` and
+``u_feeder2.op_data[192]``, nets not split), the trap that the sign-off
+command's notes on closing describe for routes after an ECO. The stage
+now destroys the wires of the nets that the router names and routes
+again (commit af4cdfe). That retry worked, and the route converged to
+two spacing violations on M2 in its tenth pass, but the stage then
+stopped with ODB-0269: the route's command had been passed to tee in
+braces, which substitute nothing, so its DRC report path was the
+literal ``$::env(STAGE_DIR)``. Commit 0ae4434 builds the command as a
+list, and make started the stage again on it.
+
+RTL-level sign-off groups
+-------------------------
+
+While the eco stage ran, ``signoff run signoff/gbp_top.toml --only
+lock,design,bench,coverage,mutants -j 6 --out
+build/signoff/gbp_top_022_rtl`` (commit ea933eb) passed all five groups
+(SIGNOFF PARTIAL): the bench's sweep takes 1,536 cycles, the benches
+cover 99.85% of lines and 99.38% of branches, and they catch 29 of 30
+mutants and 20 of 20 in control logic (the survivor: feeder 0's
+``op_valid[0]`` stuck at 1). These groups read the RTL only, so they
+stand for this run's layout too.
+
+State at this commit
+--------------------
+
+At this commit make was running the slew stage again, on commit
+0ae4434, at fourteen threads; the swap, final, GDS and views stages and
+the top's sign-off run follow.

@@ -53,42 +53,28 @@ few hundred picoseconds longer on routes. RTL freeze is declared at
 commit 3e23e46 (below). Every open item stands in `signoff/pending` with
 its figure.
 
-The top was rebuilt by make on the current flow in run 018 (commit
-0d744d4, on run 017's tile views), with the three top flow changes
-since run 016: the register clock's scan chain (scan_in[23] to
-scan_out[23]) timed against its own clock in both modes (the constraints
-rest on the stitch giving the register clock's flops the last chain,
-which `make check-scan-top` checks; it has not yet run on a top), a buffer at scan_mode's pin with a placement
-repair under lifted case analysis, and the clock tree stage's late and
-early branches, fed from earlier tree pins or delayed. It was routed
-(140 minutes, no violation left) and stopped as its eco stage began,
-since the tile of run 019 changes the top's inputs; it has no sign-off
-run. Its routed extraction before repair (the flow's constraints) read
-setup -307.1 ps at SS, hold -125.5 ps at FF, 72 register clock pins over
-60 ps at TT (worst 304.8 ps) and 76 of 833 port registers more than
-50 ps from the mean (+115.6 to -66.1 ps): the clock tree's plan, balanced
-on placement estimates, is undone by the routes of its nets, which the
-crowded rows of the band give long detours and the low, resistive layers
-(a 16-pin leaf net of 44 by 10 um routed with 158.5 um of wire, 249 ps
-at its registers; 57 ps on the estimate). The clock tree stage of commit
-f44ae82 gives registers on trunk and repeater nets a buffer of their own
-and the SRAMs' delay chains BUFx4 (their clock pins read 76 to 79 ps at
-TT on run 018's estimate). That of commit ecd1905 holds the top's leaves
-to ten registers within 20 um and reworks the leaves of clock nets that
-the tree builder leaves unclustered (under 200 sinks), whose buffers lay
-up to 42 um from their registers: a scratch clock tree stage on that
-flow reworked 92 leaves and took the longest leaf's half perimeter from
-68.2 to 39.7 um. A top rebuild by make on that commit and run 021's tile
-views (run 022) was started and had not ended at this commit. Routed and
-extracted before its eco stage, it reads 2 register clock pins over 60 ps
-at TT (run 018: 72) and 24 port registers more than 50 ps from the mean
-(run 018: 76), with setup -320.6 ps at SS and hold -183.9 ps at FF: the
-rework moved the long wires of one gated subtree's leaves one level up,
-since the tree builder had put that subtree's buffers 40 um from its
-registers, and those registers' clock is late (all the worst hold
-paths end there). Its record (runs/) says what it reached. Earlier trials
-that changed no setting: run 013 (the tile with calibrated wire
-estimates) and run 014 (three top variants to global route).
+The top is being rebuilt by make on the current flow (run 022: commit
+ecd1905's flow up to its eco stage, on run 021's signed-off tile views,
+RTL of commit 3e23e46). Its clock tree stage holds leaves to ten
+registers within 20 um and moves each leaf buffer that the tree builder
+left away from its registers (the builder clusters only clock nets of
+200 sinks or more), so that on its routed extraction before the eco
+stage register clock pins over 60 ps at TT fell from 72 (run 018) to 2,
+and port registers more than 50 ps from the mean from 76 to 24. It is routed, repaired by its eco
+stage and routed again: on that route's extraction (the flow's
+constraints, not the sign-off command) setup is -305.2 ps at SS (total
+-38.3 ns; before the eco stage -320.6 ps and -92.3 ns), worst on the
+band's long repeater chains from the feeders into the collector with the
+capturing clock 161 ps early, and hold -39.3 ps at FF on the record
+unit's beat registers. Its slew stage stopped twice on the route
+(DRT-1231, then a report path that the retry's first version left
+unsubstituted: commits af4cdfe and 0ae4434) and was running again at this
+commit; swap, final, GDS and views follow, then the top's sign-off run.
+Run 022's record (runs/) holds its stages, times and paths. The top's
+RTL-level sign-off groups (lock, design, bench, coverage, mutants) pass
+on this RTL (run 022's record). Earlier trials that changed no setting:
+run 013 (the tile with calibrated wire estimates) and run 014 (three top
+variants to global route).
 
 ![Routed top](runs/images/016_top_final.png)
 
@@ -115,6 +101,7 @@ on older top RTL.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile +16.4 ps setup at SS, +8.6 ps hold at FF (routed, sign-off extraction): met | 021 |
 | | | top -165.8 ps setup at SS, -23.2 ps hold at FF, -7.4 ps hold at SS, -171.5 ps shift-mode output hold at SS (run 012's routed top after the swap stage); flat timing with the tiles: -151.0 ps setup at SS, -23.2 ps hold at FF | 016 |
+| | | top rebuilt by make, after its eco stage, on the flow's own extraction and constraints (no sign-off run yet): -305.2 ps setup at SS, -39.3 ps hold at FF | 022 |
 | slew | 320 ps | tile none over at SS, TT or FF: met | 021 |
 | | | top 200 pins over at SS, worst 2.124 ns | 016 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 015 |
@@ -150,6 +137,33 @@ level, is checked by CI on every commit.
 |---|---|---|
 | tile | 5,959.5 um2 of cells, routed and repaired (run 008) | core 142.56 x 71.28 um, sized for 58% utilisation (59.0% routed), die 144.29 x 73.44 um |
 | top | 8,986.8 um2 of standard cells (sign-off's figure); 108,380.0 um2 with the tiles, SRAMs and taps, without fill (the flow's report) (run 012) | 418.8 x 335.1 um (1.25:1), from the tiles in four rows of two with channels of 9.99 um and the SRAM band on the west |
+
+## Open items and known weaknesses
+
+- The top has no sign-off run on the current flow: run 022 must finish
+  its slew, swap, final, GDS and views stages, and every miss of its run
+  then goes into `signoff/pending` with its figure (the rows there now
+  carry runs 016 and 018, with run 022's flow figures beside them).
+- Flat timing across the hierarchy (`make check-flat-timing`) and the
+  top's scan shift simulation (`make check-scan-top`) have not run on
+  the tile of run 021 or on a top built on it. The tile's hold, +8.6 ps
+  against 8 ps, leaves little for the 4 to 6 ps that a block can lose
+  in flat timing.
+- The tile's build is stale by make's stamps since commit af4cdfe
+  changed the slew stage: the change acts only after DRT-1231, which
+  none of the tile's three slew rounds met (their logs), so its result
+  is expected unchanged, but the tile has not been rebuilt on it.
+- A mutant survives the top's bench: feeder 0's `op_valid[0]` register
+  stuck at 1 (29 of 30 caught, run 022's record). The tile samples that
+  input only at its frame boundary, so the mutant makes tile 0 work on
+  frames that the schedule leaves empty; whether any port can show it
+  has not been traced, and no test yet kills it.
+- Three factor-store SRAMs find no clock tree net early enough for
+  their tap in run 022 (best tap 21.8 to 103.6 ps short, on the clock tree stage's
+  estimate).
+- The slew stage's detailed route walks the whole design each round,
+  however few nets it splits (about 20 minutes on the tile for one
+  buffer).
 
 ## Layout of the repository
 
