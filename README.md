@@ -156,8 +156,12 @@ level, is checked by CI on every commit.
 - A mutant survives the top's bench: feeder 0's `op_valid[0]` register
   stuck at 1 (29 of 30 caught, run 022's record). The tile samples that
   input only at its frame boundary, so the mutant makes tile 0 work on
-  frames that the schedule leaves empty; whether any port can show it
-  has not been traced, and no test yet kills it.
+  frames that the schedule leaves empty. By a reading of the RTL (not a
+  run), the collector's stages follow its issue history, and the
+  feeders' valid bits only enable the band's capture registers, so those
+  results reach no port; the collector's assertion that results arrive
+  in step with the issue history would see them, and why it does not
+  fail the mutant's run was not traced. No test yet kills it.
 - Three factor-store SRAMs find no clock tree net early enough for
   their tap in run 022 (best tap 21.8 to 103.6 ps short, on the clock tree stage's
   estimate).
