@@ -193,7 +193,21 @@ two spacing violations on M2 in its tenth pass, but the stage then
 stopped with ODB-0269: the route's command had been passed to tee in
 braces, which substitute nothing, so its DRC report path was the
 literal ``$::env(STAGE_DIR)``. Commit 0ae4434 builds the command as a
-list, and make started the stage again on it.
+list, and make started the stage again on it: the same DRT-1231 retry,
+then 27 passes to no violation (the last eighteen on one or two), 69
+minutes for the stage. Its summary (``build/gbp_top/slew/summary.txt``)::
+
+  routed   slow  setup worst   -305.2 ps  total   -38258.5 ps  hold worst     -7.5 ps
+  routed   fast  setup worst     90.0 ps  total        0.0 ps  hold worst    -39.3 ps
+  routed   electrical violations 320 (slew and capacitance, both corners)
+  buffers added 389 (BUFx4_ASAP7_75t_R); nets split 340
+  rerouted slow  setup worst   -491.5 ps  total   -44889.3 ps  hold worst    -39.9 ps
+  rerouted fast  setup worst     49.2 ps  total        0.0 ps  hold worst    -37.6 ps
+  rerouted electrical violations 134 (slew and capacitance, both corners)
+
+The split took the slew and capacitance violations from 320 to 134, and
+setup at SS from -305.2 to -491.5 ps; which paths the new buffers or the
+rerouted scan enable nets lengthened was not traced.
 
 RTL-level sign-off groups
 -------------------------
@@ -210,6 +224,6 @@ stand for this run's layout too.
 State at this commit
 --------------------
 
-At this commit make was running the slew stage again, on commit
-0ae4434, at fourteen threads; the swap, final, GDS and views stages and
-the top's sign-off run follow.
+At this commit make (commit 0ae4434, fourteen threads) had finished the
+slew stage and was in the swap stage; the final, GDS and views stages
+and the top's sign-off run follow.
