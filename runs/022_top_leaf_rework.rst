@@ -224,6 +224,13 @@ stand for this run's layout too.
 State at this commit
 --------------------
 
-At this commit make (commit 0ae4434, fourteen threads) had finished the
-slew stage and was in the swap stage; the final, GDS and views stages
-and the top's sign-off run follow.
+The swap stage (about six minutes, extraction included) then repaired
+setup by threshold swaps alone (``build/gbp_top/swap/summary.txt``)::
+
+  swapped  slow  setup worst   -137.0 ps  total     -655.2 ps  hold worst    -39.9 ps
+  swapped  fast  setup worst     84.4 ps  total        0.0 ps  hold worst    -37.6 ps
+  swapped  electrical violations 79 (slew and capacitance, both corners)
+  cells swapped 6898 (faster for setup 7264, slew drivers 41, slower for hold 276; flops kept for hold 32); no cell moved, resized, added or reconnected, no wire lost
+
+At this commit make (commit 0ae4434, fourteen threads) was in the final
+stage; the GDS and views stages and the top's sign-off run follow.

@@ -9,7 +9,7 @@ by flow/common/picture.py from the database that each record names.
 RTL freeze is declared at commit 3e23e46, with run 012 (see the README).
 
 Row 022 gives the figures of the flow's own extraction and constraints
-after its slew stage, and the overflow of the eco stage's fresh global route;
+after its swap stage, and the overflow of the eco stage's fresh global route;
 it has no sign-off run yet.
 
 Run 020, a make rebuild of the top on commit f44ae82 and run 019's tile
@@ -41,6 +41,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 019 tile  sign-off run       +16.7  0       +8.9   0        0   5,971    019_tile_slew
 020 top   placement          n/a    n/a     n/a    n/a      n/a n/a      none (above)
 021 tile  sign-off run       +16.4  0       +8.6   0        0   5,971    021_tile_slew_sides
-022 top   slew, routed       -491.5 -44889  -37.6  578      n/a n/a      022_top_leaf_rework
+022 top   swap, routed       -137.0 -655    -37.6  578      n/a n/a      022_top_leaf_rework
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 

@@ -71,8 +71,10 @@ unit's beat registers. Its slew stage stopped twice on the route
 unsubstituted: commits af4cdfe and 0ae4434), then split 340 nets with
 389 buffers and routed clean: slew and capacitance violations fell from
 320 to 134, and setup at SS went from -305.2 to -491.5 ps (not yet
-traced). At this commit the build was in its swap stage; final, GDS and
-views follow, then the top's sign-off run.
+traced). The swap stage then took setup to -137.0 ps at SS (total
+-0.66 ns) and the electrical violations to 79, with hold -39.9 ps at SS
+and -37.6 ps at FF. At this commit the build was in its final stage;
+GDS and views follow, then the top's sign-off run.
 Run 022's record (runs/) holds its stages, times and paths. The top's
 RTL-level sign-off groups (lock, design, bench, coverage, mutants) pass
 on this RTL (run 022's record). Earlier trials that changed no setting:
@@ -104,7 +106,7 @@ on older top RTL.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile +16.4 ps setup at SS, +8.6 ps hold at FF (routed, sign-off extraction): met | 021 |
 | | | top -165.8 ps setup at SS, -23.2 ps hold at FF, -7.4 ps hold at SS, -171.5 ps shift-mode output hold at SS (run 012's routed top after the swap stage); flat timing with the tiles: -151.0 ps setup at SS, -23.2 ps hold at FF | 016 |
-| | | top rebuilt by make, after its slew stage, on the flow's own extraction and constraints (no sign-off run yet): -491.5 ps setup at SS, -39.9 ps hold at SS, -37.6 ps at FF | 022 |
+| | | top rebuilt by make, after its swap stage, on the flow's own extraction and constraints (no sign-off run yet): -137.0 ps setup at SS, -39.9 ps hold at SS, -37.6 ps at FF | 022 |
 | slew | 320 ps | tile none over at SS, TT or FF: met | 021 |
 | | | top 200 pins over at SS, worst 2.124 ns | 016 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 015 |
