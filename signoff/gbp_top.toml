@@ -118,15 +118,6 @@ scheme = "synchroniser"
 from = ["u_reg_port.core_ack$*"]
 reason = "core acknowledge back to clk_reg through the two-flop synchroniser u_reg_port.u_ack_sync"
 
-# The register clock's scan chain ends on scan_out[23]. This entry comes
-# before the request fields' own, so that it takes that path.
-[[crossing]]
-scheme = "other"
-from = ["access_data*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "the register clock's scan chain leaves by scan_out[23]; in func mode scan_en is low, nothing samples the scan outputs, and the constraints declare their paths false"
-
 [[crossing]]
 scheme = "qualified"
 from = ["access_write$*", "access_address*", "access_data*"]
