@@ -8,7 +8,7 @@ include $(LEVEL_SETTINGS)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth scan floorplan pdn gpl place cts grt drt eco slew swap final gds views rc
+.PHONY: FORCE synth scan floorplan pdn gpl place cts grt drt eco slew swap fix final gds views rc
 
 BUILD ?= build
 THREADS ?= 4
@@ -23,7 +23,7 @@ PYTHON_OPENROAD := openroad -python -exit
 
 export TMPDIR := /tmp
 export LEVEL THREADS PLATFORM_DIR SDC FLOW_SDC RTL_FILES PDN_SCRIPT
-export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(SLEW_VARS) $(SWAP_VARS) $(FINAL_VARS) $(COMMON_VARS)
+export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(SLEW_VARS) $(SWAP_VARS) $(FIX_VARS) $(FINAL_VARS) $(COMMON_VARS)
 
 # A stage's stamp holds the hash of its settings and inputs. A stage first
 # removes its old output, so that a failed run leaves none behind.
@@ -178,6 +178,25 @@ $(OUT)/swap/swap.odb: $(OUT)/swap/inputs.sha
 	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/slew/slew.odb STAGE_TIMING=0 CORNERS=slow $(RUN) $(@D)/extract.log $(OPENROAD) flow/common/extract.tcl
 	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/slew/slew.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 $(RUN) $(@D)/swap.log $(OPENROAD) flow/common/swap.tcl
 
+# LAST REPAIR ON EXTRACTED WIRES
+# The endpoints that still fail after the swaps are repaired by sizing and
+# buffering, and only the changed nets are routed again. A level may set
+# FIX_SKIP = 1 to pass the swapped database on unchanged.
+fix: $(OUT)/fix/fix.odb
+$(OUT)/fix/inputs.sha: $(OUT)/swap/swap.odb FORCE
+	@$(call stamp,$(FIX_VARS) $(SWAP_VARS) $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/fix.tcl $(MACRO_FILES)
+$(OUT)/fix/fix.odb: $(OUT)/fix/inputs.sha
+	rm -f $@ $(@D)/routed.spef
+	if [ "$(FIX_SKIP)" = 1 ]; then \
+	  echo "fix: skipped (FIX_SKIP = 1); the swapped database passes on unchanged" > $(@D)/fix.log; \
+	  cp $(OUT)/swap/swap.odb $@; \
+	else \
+	  STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/swap/swap.odb STAGE_TIMING=0 CORNERS=slow \
+	    $(RUN) $(@D)/extract.log $(OPENROAD) flow/common/extract.tcl || exit 1; \
+	  STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/swap/swap.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 \
+	    $(RUN) $(@D)/fix.log $(OPENROAD) flow/common/fix.tcl || exit 1; \
+	fi
+
 # WIRE CALIBRATION
 # make LEVEL-rc sets the placement estimate of wire parasitics against the
 # extraction of the level's routed database, which must exist (it is not
@@ -193,11 +212,11 @@ rc:
 
 # EXTRACTION AND HAND-OFF NETLIST
 final: $(OUT)/final/final.odb
-$(OUT)/final/inputs.sha: $(OUT)/swap/swap.odb FORCE
+$(OUT)/final/inputs.sha: $(OUT)/fix/fix.odb FORCE
 	@$(call stamp,$(FINAL_VARS) $(COMMON_VARS)) $< $(SDC) $(COMMON_INPUTS) flow/common/final.tcl flow/common/report.tcl $(MACRO_FILES)
 $(OUT)/final/final.odb: $(OUT)/final/inputs.sha
 	rm -f $@
-	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/swap/swap.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 FLOW_SDC= $(RUN) $(@D)/final.log $(OPENROAD) flow/common/final.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/fix/fix.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 FLOW_SDC= $(RUN) $(@D)/final.log $(OPENROAD) flow/common/final.tcl
 
 # GDS
 # The cells' layouts are merged into the routed DEF by the platform's own

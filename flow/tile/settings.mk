@@ -138,6 +138,12 @@ SWAP_CELLS := *xp*_ASAP7*
 SWAP_SETUP_MARGIN := 30
 SWAP_HOLD_MARGIN := 10
 
+# LAST REPAIR ON EXTRACTED WIRES
+# The tile's swapped database passes sign-off (run 021) and goes on as it
+# is.
+FIX_VARS := FIX_SKIP
+FIX_SKIP := 1
+
 # FILL
 # Each threshold flavour has its own implant layer, so fill and decaps
 # come in all three flavours.

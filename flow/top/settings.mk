@@ -185,6 +185,20 @@ SWAP_CELLS := *_ASAP7_75t_SL
 SWAP_SETUP_MARGIN := 30
 SWAP_HOLD_MARGIN := 10
 
+# LAST REPAIR ON EXTRACTED WIRES
+# The endpoints that fail after the swaps are sized and buffered on the
+# swapped database's extraction, and only the changed nets are routed
+# again (flow/common/fix.tcl). The setup margin stands for the sign-off
+# command's extraction, which read the tile 12.6 ps worse than the flow's
+# for setup (run 008). Hold read within 0.3 ps of the flow's at FF (run
+# 021), and a margin of 15 ps on run 022's top took about 2,500 hold buffers
+# for 2,569 endpoints, so the hold margin is small.
+FIX_VARS := FIX_SKIP FIX_SLEW_MARGIN FIX_SETUP_MARGIN FIX_HOLD_MARGIN
+FIX_SKIP := 0
+FIX_SLEW_MARGIN := 0
+FIX_SETUP_MARGIN := 20
+FIX_HOLD_MARGIN := 5
+
 # FILL
 # Each threshold flavour has its own implant layer, so fill and decaps
 # come in all three flavours.
