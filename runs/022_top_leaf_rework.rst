@@ -232,5 +232,89 @@ setup by threshold swaps alone (``build/gbp_top/swap/summary.txt``)::
   swapped  electrical violations 79 (slew and capacitance, both corners)
   cells swapped 6898 (faster for setup 7264, slew drivers 41, slower for hold 276; flops kept for hold 32); no cell moved, resized, added or reconnected, no wire lost
 
-At this commit make (commit 0ae4434, fourteen threads) was in the final
-stage; the GDS and views stages and the top's sign-off run follow.
+The final stage had written its database, DEF and netlist when the
+session that ran it ended, but not its SPEF. In the next session the
+final stage was run again by make (its database removed first), then
+the GDS and views stages (``make top-gds top-views THREADS=14``, commit
+7ad1d11). The final stage reports 72,101 cells (no taps), SLVT 4.3%,
+108,616.5 um2 of cells with the tiles, SRAMs and taps (no fill) and
+78.3% utilisation.
+
+.. image:: images/022_top_final.png
+
+The final top, drawn by ``flow/common/picture.py`` from
+``build/gbp_top/final/final.odb``.
+
+Sign-off run
+------------
+
+``signoff run signoff/gbp_top.toml -j 8 --record --out
+build/signoff/gbp_top_022`` (commit 7ad1d11, tile of run 021), the whole
+run, in about 95 minutes, of which DRC took 5,261 s::
+
+  OPEN  slack        28 of 36 items passed, 829 s
+        fail setup/func/SS: -0.137 ns (at least 0), u_feeder1.result_hold[276]$_DFF_P_/QN to collector_message_data[276]$_DFF_P_/D; 173 of 23767 endpoints miss, by 1.766 ns in all
+        fail output_setup/func/SS: -0.085524 ns (at least 0), fac_ready$_SDFF_PN0_/QN to fac_ready; 1 of 257 endpoints miss, by 0.08552 ns in all
+        fail hold/func/SS: -0.039884 ns (at least 0), u_record_unit.beat_values[218]$_DFF_P_/QN to u_record_unit.second_row[346]$_DFF_P_/D; 6 of 23762 endpoints miss, by 0.09867 ns in all
+        fail hold/func/FF: -0.011163 ns (at least 0), ... 68 of 23762 endpoints miss, by 0.2415 ns in all
+  OPEN  clocks       11 of 16 items passed, 1844 s
+        fail port_skew/func/SS/clk_core: 0.16915 ns (at most 0.05), u_record_unit.beat_values[199]$_DFF_P_/CLK at 0.8689, mean 0.6998; 41 of 529 port registers over
+        fail slew/func/TT: 103.64 ps (at most 60), u_scheduler.group_select[0]$_SDFF_PN0_/CLK; 2 of 9148 pins over
+  OPEN  electrical   7 of 13 items passed, 819 s
+        fail slew/func/SS: 79 pins over; worst slew_buffer_298/A 0.6283 ns (at most 0.32), slew_buffer_30/A 0.5718 ns (at most 0.32)
+  FAIL  crossings    8 of 9 items passed, 167 s
+        fail other/access_data*: access_data*, scan_out*: matches no crossing that an earlier entry has not taken
+  PASS  drc          3 of 3 items passed, 5261 s
+        note: the deck ran on 286 of the die's 1428 windows; --seed draws others
+  FAIL  levels       1 of 2 items passed, 0 s
+        fail pending/*: nothing fails under the pending row gbp_top:levels: remove the row
+  SIGNOFF FAIL gbp_top (not signed off): 24 passed; failed: crossings, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other group passed: lock, size, placement, design, structure,
+grid, equiv, bench, parasitics, gatesim, corners, coverage, macros,
+power (157.9 mW in the top bench's workload, each tile at its run's
+10.12 mW), IR drop, LVS by connectivity, exceptions, constrained, sdc,
+mutants (29 of 30, 20 of 20), routing, rtl and goals. The sign-off
+figures match the flow's own after the swap stage (setup -137.0 ps at
+SS on both; hold at SS -39.9 ps on both), except hold at FF, -11.2 ps
+against the flow's -37.6 ps (not traced).
+
+Two failures were of the configuration and the pending list, not of the
+layout. The crossings entry from ``access_data*`` to ``scan_out*`` dated
+from constraints that timed ``scan_out[23]`` from the core clock; since
+the register clock's chain ends there and the port is timed from that
+clock, the path is no crossing. Commit 56bc41d removes the entry, and
+``--only crossings`` then passes (8 of 8). The levels row named the
+tile's last failing run; the tile passes since run 021, and the row is
+removed.
+
+The electrical misses are mostly of the slew stage's own making. On the
+flow's extraction after the swap stage (a scratch script on
+``build/gbp_top/swap/swap.odb``) the 79 pins lie on 54 nets: four clock
+nets, and 50 signal nets of which 49 are halves of nets that the slew
+stage split, routed at 2.6 to 10.8 times their pins' half perimeter.
+``net23341``, from ``place23342`` (BUFx3) to ``slew_buffer_298``, has
+370.6 um of wire for 50.5 um, and its stored guides span the same box,
+158 um high for two pins at one height. Of the 389 slew buffers, 183
+were placed more than 10 um from the point that the stage chose (up to
+38.2 um); whether a macro or full rows lay at those points was not
+checked. The worst setup path runs through one of these halves as well:
+``slew_buffer_14`` (BUFx4) drives 45.9 fF in the band's repeater chain
+(181.4 ps), and the next net, 224.4 um of wire for 48.0 um, takes 261.3
+ps.
+
+Own checks on this layout:
+
+* ``make check-flat-timing`` fails: setup -136.0 ps at SS, hold -39.9 ps
+  at SS and -20.9 ps at FF; the tiles' own paths end at +31.7 ps setup
+  and +24.8 ps hold at SS, but for tile 0's scan input path from
+  ``scan_in[38]`` to ``u_tile0/beat_value[420]`` (-97.1 ps at SS in
+  the functional mode). The feeders' clock arrives up to 281.6 ps
+  apart within a group (feeder 3) and up to 254.5 ps off the tiles'
+  at a boundary.
+* ``make check-scan-top`` passes: 152 chains, 47,764 flops, the longest
+  396, 891 shift cycles.
+* ``make check-vt``: SLVT 4.31% of the top's 72,083 cells, 8.54% of the
+  tile's.
+
+Every miss stands in ``signoff/pending`` with run 022's figures.

@@ -25,65 +25,49 @@ on both) and routes only those nets again, three rounds on the tile: the
 tile's pins over the limit were the far ends of nets routed at two to
 three times their pins' half perimeter around the gcells that the tile's
 global route leaves over capacity in the schedule's register field, which
-the resizer, judging a net's slew at its driver, left. The tile's hold,
-+8.6 ps against 8 ps, leaves little for flat timing across the
-hierarchy, which has not been run on this tile (it needs a top built on
-it).
+the resizer, judging a net's slew at its driver, left. Timed flat inside
+run 022's top, the tiles' own paths keep +8.6 ps of hold at FF and
++24.8 ps at SS.
 
-The top (run 016) is run 012's repaired and routed top taken through the
-same swap stage and the final and GDS stages, each by its stage's recipe
-but invoked directly, not by make: make would rebuild the top from its
-scan stage after the flow changes since run 012, which run 018 then
-did as far as the detailed route (below). Its swaps were timed on the tile views of
-run 008, on which run 012 was built, and its sign-off run read the tile
-of run 015, whose LEF and pins are those of run 008. A partial sign-off
-run on it (every group that judges the layout, DRC included) passes
-every group but slack, clocks and electrical: setup -165.8 ps at SS (496
-endpoints, -10.3 ns in all; run 012: -452.3 ps, 871, -96.4 ns), worst now
-scan_in[23] into reg_ack's scan input in the functional mode, which the
-flow's constraints time from the register clock instead; hold -23.2 ps at
-FF on 6 endpoints (unchanged), -7.4 ps at SS on one scan path whose
-launching flop the swap stage made faster, and -171.5 ps of shift-mode
-output hold on scan_out[23]; port skew 121.7 ps against 50 ps and clock
-slew 219.0 ps against 60 ps (unchanged); 200 pins over the slew limit at
-SS (311 before). The clock tree still sets most of what is open: the tree
-builder balances the clock gates' registers on placement estimates, and
-the feeder groups' clock nets in the crowded channels come out up to a
-few hundred picoseconds longer on routes. RTL freeze is declared at
-commit 3e23e46 (below). Every open item stands in `signoff/pending` with
-its figure.
+The top (run 022) is built by make from its RTL (commit 3e23e46) on the
+views of run 021's tile, through every stage to GDS and views, and its
+whole sign-off run (commit 7ad1d11) ends SIGNOFF FAIL with 24 groups
+passing, DRC (on 286 of 1,428 windows), LVS by connectivity, IR drop,
+power (157.9 mW) and the benches among them. Open are slack, clocks and
+electrical: setup -137.0 ps at SS on 173 endpoints (-1.77 ns in all),
+the feeders' results into the band's collector over long repeater
+chains with the launching clock 163 ps late; hold -39.9 ps at SS and
+-11.2 ps at FF into the record unit's registers under its fourth slot
+gate, whose clock arrives late over the gated subtree's detoured routes;
+port skew 169.2 ps at SS against 50 ps and clock slew 103.6 ps at TT on
+2 pins; 79 pins over the slew limit at SS. The two failed groups were
+of the configuration and the pending list (a crossing entry that no
+longer matched, and a pending row under which nothing failed), and both
+are mended. Flat timing across the hierarchy fails with the same top
+paths (setup -136.0 ps at SS, hold -20.9 ps at FF, where the tiles'
+results into the east feeders miss by up to 16.5 ps), and the top's
+scan shift simulation passes. Nearly all the slew misses, and the worst
+setup path, are halves of nets that the slew stage split and routed
+again at three to ten times their half perimeter: on the top the slew
+stage cut the violations from 320 to 134 but took setup from -305.2 to
+-491.5 ps before the swap stage. Run 022's record (runs/) gives the
+stages, times, paths and the tool's lines.
 
-The top is being rebuilt by make on the current flow (run 022: commit
-ecd1905's flow up to its eco stage, on run 021's signed-off tile views,
-RTL of commit 3e23e46). Its clock tree stage holds leaves to ten
-registers within 20 um and moves each leaf buffer that the tree builder
-left away from its registers (the builder clusters only clock nets of
-200 sinks or more), so that on its routed extraction before the eco
-stage register clock pins over 60 ps at TT fell from 72 (run 018) to 2,
-and port registers more than 50 ps from the mean from 76 to 24. It is routed, repaired by its eco
-stage and routed again: on that route's extraction (the flow's
-constraints, not the sign-off command) setup is -305.2 ps at SS (total
--38.3 ns; before the eco stage -320.6 ps and -92.3 ns), worst on the
-band's long repeater chains from the feeders into the collector with the
-capturing clock 161 ps early, and hold -39.3 ps at FF on the record
-unit's beat registers. Its slew stage stopped twice on the route
-(DRT-1231, then a report path that the retry's first version left
-unsubstituted: commits af4cdfe and 0ae4434), then split 340 nets with
-389 buffers and routed clean: slew and capacitance violations fell from
-320 to 134, and setup at SS went from -305.2 to -491.5 ps (not yet
-traced). The swap stage then took setup to -137.0 ps at SS (total
--0.66 ns) and the electrical violations to 79, with hold -39.9 ps at SS
-and -37.6 ps at FF. At this commit the build was in its final stage;
-GDS and views follow, then the top's sign-off run.
-Run 022's record (runs/) holds its stages, times and paths. The top's
-RTL-level sign-off groups (lock, design, bench, coverage, mutants) pass
-on this RTL (run 022's record). Earlier trials that changed no setting:
-run 013 (the tile with calibrated wire estimates) and run 014 (three top
-variants to global route).
+A last repair stage (fix) now follows the swap stage: it sizes and
+buffers the endpoints that still fail on the extraction of the swapped
+database, and routes only the changed nets again. On run 022's swapped
+top its repair reads setup -1.7 ps at SS, hold +8.0 ps at SS and
+-22.8 ps at FF on its own estimate; its route was running at this commit, and it has no
+sign-off run yet. The tile skips it.
 
-![Routed top](runs/images/016_top_final.png)
+RTL freeze is declared at commit 3e23e46 (below). Every open item stands
+in `signoff/pending` with its figure. Earlier trials that changed no
+setting: run 013 (the tile with calibrated wire estimates) and run 014
+(three top variants to global route).
 
-The routed top (run 016): the SRAM band on the west, eight tiles in four
+![Final top](runs/images/022_top_final.png)
+
+The final top (run 022): the SRAM band on the west, eight tiles in four
 rows of two, and the feeder registers in rows along the two channels that
 the tile rows face. Flops are blue, SLVT cells orange, clock gates and
 clock buffers green.
@@ -94,37 +78,34 @@ Figures are from the runs named. Run 021 is the whole sign-off run on the
 tile of run 017 taken by make through the slew stage on the flow of commit
 1bfb1b2 (sign-off command at commit ce43c2f); run 017 is the tile rebuilt
 by make from its RTL on the flow of commit f8a0a5f (tile RTL unchanged
-since ed5b07a). Run 016 is run 012's
-routed top (RTL of commit 3e23e46, flow of dc1c39a) through the swap,
-final and GDS stages of commit 1c2997a, invoked directly, judged by a
-partial run of the sign-off command (every group that judges the layout,
-DRC included) with the tile of run 015; run 018's make-built top has no
-sign-off run (above). Runs 008 to 012 are on older flows, 009 and earlier
-on older top RTL.
+since ed5b07a). Run 022 is the whole sign-off run (commit 7ad1d11) on
+the top built by make on the flow of commits ecd1905 (to the eco stage)
+and 0ae4434 (from the slew stage), RTL of commit 3e23e46, with run 021's
+tile; its own checks ran on the same databases. Runs 008 to 016 are on
+older flows, 009 and earlier on older top RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile +16.4 ps setup at SS, +8.6 ps hold at FF (routed, sign-off extraction): met | 021 |
-| | | top -165.8 ps setup at SS, -23.2 ps hold at FF, -7.4 ps hold at SS, -171.5 ps shift-mode output hold at SS (run 012's routed top after the swap stage); flat timing with the tiles: -151.0 ps setup at SS, -23.2 ps hold at FF | 016 |
-| | | top rebuilt by make, after its swap stage, on the flow's own extraction and constraints (no sign-off run yet): -137.0 ps setup at SS, -39.9 ps hold at SS, -37.6 ps at FF | 022 |
+| | | top -137.0 ps setup at SS (173 endpoints), -39.9 ps hold at SS, -11.2 ps at FF; flat timing with the tiles: -136.0 ps setup at SS, -20.9 ps hold at FF | 022 |
 | slew | 320 ps | tile none over at SS, TT or FF: met | 021 |
-| | | top 200 pins over at SS, worst 2.124 ns | 016 |
+| | | top 79 pins over at SS, worst 628.3 ps | 022 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 015 |
 | tile interval | 48 cycles | 48 cycles | 015 |
 | sweep time, 128 factors | 1,536 cycles | 1,536 cycles | top bench, workload run |
 | stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 789.0 to 844.0 ps (routed, extracted, `make check-stage-balance`) | 021 |
 | tile utilisation | 58%, routed | 58.8% (5,970.9 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 021 |
-| SLVT share | at most 35% a level | tile 8.54% of 47,243 cells, top 6.79% of 71,474 (`make check-vt`) | 021, 016 |
-| scan chains | at most 700 flops | tile 16 chains of 301 or 302, shifted through (4,827 flops); top 24 of at most 396, shifted through with the tiles' 128 (152 chains, 47,764 flops, `make check-scan`) | 021, 016 |
-| top outline | 1.25:1, long side south | 418.8 x 335.1 um | 011, 012 |
+| SLVT share | at most 35% a level | tile 8.54% of 47,243 cells, top 4.31% of 72,083 (`make check-vt`) | 021, 022 |
+| scan chains | at most 700 flops | tile 16 chains of 301 or 302, shifted through (4,827 flops); top 24 of at most 396, shifted through with the tiles' 128 (152 chains, 47,764 flops, `make check-scan-top`) | 021, 022 |
+| top outline | 1.25:1, long side south | 418.8 x 335.1 um | 022 |
 | channels | at most 10 um | 9.99 um | 011, 012 |
-| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.11% with ideal supplies on its M9 pins | 021, 016 |
-| routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 012 |
+| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.39% with ideal supplies on its M9 pins | 021, 022 |
+| routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 022 |
 | clock skew | sign-off's limits | tile port skew 45.4 ps at SS (limit 50 ps), clock slew 34.2 ps at TT (limit 60 ps) | 021 |
-| | | top port skew 121.7 ps at SS (limit 50 ps), clock slew 219.0 ps at TT on 62 pins (limit 60 ps) | 016 |
-| power | | tile 10.12 mW in the tile bench's run; top 155.9 mW in the top bench's run, each tile counted at 10.1 mW | 021, 016 |
-| mutants | 26 of 30, 14 of 20 in control | tile 27/30 and 15/20, top 29/30 and 20/20 | 015, bench on c30ee4a |
-| coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.85% and 99.38% | 015, bench on c30ee4a |
+| | | top port skew 169.2 ps at SS (limit 50 ps), clock slew 103.6 ps at TT on 2 pins (limit 60 ps) | 022 |
+| power | | tile 10.12 mW in the tile bench's run; top 157.9 mW in the top bench's run, each tile counted at 10.12 mW | 021, 022 |
+| mutants | 26 of 30, 14 of 20 in control | tile 27/30 and 15/20, top 29/30 and 20/20 | 015, 022 |
+| coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.85% and 99.38% | 015, 022 |
 
 ## RTL freeze
 
@@ -145,28 +126,46 @@ level, is checked by CI on every commit.
 
 ## Open items and known weaknesses
 
-- The top has no sign-off run on the current flow: run 022 must finish
-  its slew, swap, final, GDS and views stages, and every miss of its run
-  then goes into `signoff/pending` with its figure (the rows there now
-  carry runs 016 and 018, with run 022's flow figures beside them).
-- Flat timing across the hierarchy (`make check-flat-timing`) and the
-  top's scan shift simulation (`make check-scan-top`) have not run on
-  the tile of run 021 or on a top built on it. The tile's hold, +8.6 ps
-  against 8 ps, leaves little for the 4 to 6 ps that a block can lose
-  in flat timing.
+- The top is not signed off: slack, clocks and electrical are open in
+  run 022's sign-off run, and flat timing fails (the figures in
+  `signoff/pending`). The fix stage that follows the swap stage has no
+  sign-off run yet.
+- The record unit's fourth slot gate drives a subtree whose clock
+  arrives late over routes two and a half to four times the nets' half
+  perimeter in a region without congestion; this sets the top's hold
+  misses at SS, and the cause of the detours was not found. The port
+  skew comes from a few beat registers late on one leaf of the core
+  clock's register tree (not traced further in this run).
+- The top's slew stage routes the halves of the nets that it splits at
+  up to ten times their half perimeter, which sets nearly all of the
+  top's slew misses and its worst setup path; the cause of the detours
+  (its incremental global route, or the detailed router in the crowded
+  rows) was not found.
 - The tile's build is stale by make's stamps since commit af4cdfe
   changed the slew stage: the change acts only after DRT-1231, which
   none of the tile's three slew rounds met (their logs), so its result
   is expected unchanged, but the tile has not been rebuilt on it.
 - A mutant survives the top's bench: feeder 0's `op_valid[0]` register
-  stuck at 1 (29 of 30 caught, run 022's record). The tile samples that
-  input only at its frame boundary, so the mutant makes tile 0 work on
-  frames that the schedule leaves empty. By a reading of the RTL (not a
-  run), the collector's stages follow its issue history, and the
-  feeders' valid bits only enable the band's capture registers, so those
-  results reach no port; the collector's assertion that results arrive
-  in step with the issue history would see them, and why it does not
-  fail the mutant's run was not traced. No test yet kills it.
+  stuck at 1 (29 of 30 caught). No test can kill it from the top's ports.
+  The tile samples that input only at its frame boundary, so the mutant
+  makes tile 0 work on the frames that the schedule leaves empty, and its
+  stray result beats land in tile 0's own result cycles, which the
+  collector reads only for messages issued to tile 0. A scratch
+  simulation of the mutant, built as the sign-off command builds it,
+  recorded every output port on every cycle of the bench's ten runs, and
+  every port matched the unmutated design. The RTL's own assertions
+  (feeder: operand beat outside the tile's ready cycle; collector: tile
+  result out of step with the issue history) fire on the same fault in
+  RTL simulation (128 times in the workload run), but the mutant runs
+  simulate a netlist from which assertions are removed. The only effect
+  is tile 0's extra activity. Another run of the mutant check (same
+  draw) left a second survivor, a node of the belief adder's leading-zero
+  tree that the first run had set aside after a proof of equivalence,
+  and whose proof timed out in the second (28 of 30, still over the bar
+  of 26).
+- In a scratch run with its error limit raised, the top bench printed
+  its pass line after assertion errors; only the sign-off command's scan
+  of the log for errors catches them.
 - Three factor-store SRAMs find no clock tree net early enough for
   their tap in run 022 (best tap 21.8 to 103.6 ps short, on the clock tree stage's
   estimate).
@@ -221,10 +220,13 @@ detailed route, ECO_ROUNDS times, one by default; the top takes its
 changed nets' guides from a fresh global route), slew (nets whose far
 loads are over 290 ps on the extraction split by a buffer half way, and
 only they routed again, SLEW_ROUNDS times: three on the tile, one on
-the top, where the stage has not yet run), swap (setup and slew
+the top), swap (setup and slew
 repaired on the extraction of that route by threshold swaps alone, which
 move no cell and change no wire, since the kit's LVT, RVT and SLVT cells
-of one name share their layout but for the implant layers), final, gds
+of one name share their layout but for the implant layers), fix (the
+endpoints that still fail repaired by sizing and buffering on the
+extraction of the swapped database, and only the changed nets routed
+again; the tile, which passes sign-off without it, skips it), final, gds
 and views.
 The top is not repaired on its global routes.
 
