@@ -8,9 +8,9 @@ by flow/common/picture.py from the database that each record names.
 
 RTL freeze is declared at commit 3e23e46, with run 012 (see the README).
 
-Row 022 gives the sign-off run's figures on the final top, and the
-overflow of the eco stage's fresh global route; its hold at SS is worse
-than at FF (-39.9 ps).
+Rows 022 and 023 give the sign-off runs' figures on the final top, and
+the overflow of the eco stage's fresh global route; row 022's hold at SS
+is worse than at FF (-39.9 ps).
 
 Run 020, a make rebuild of the top on commit f44ae82 and run 019's tile
 views, was stopped in its clock tree stage when its session ended; it
@@ -42,5 +42,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 020 top   placement          n/a    n/a     n/a    n/a      n/a n/a      none (above)
 021 tile  sign-off run       +16.4  0       +8.6   0        0   5,971    021_tile_slew_sides
 022 top   sign-off run       -137.0 -1766   -11.2  578      0   108,617  022_top_leaf_rework
+023 top   sign-off run       -192.7 -1438   -5.9   578      0   108,627  023_top_fix
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 

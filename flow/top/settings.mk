@@ -190,7 +190,7 @@ SWAP_HOLD_MARGIN := 10
 # swapped database's extraction, and only the changed nets are routed
 # again (flow/common/fix.tcl). The setup margin stands for the sign-off
 # command's extraction, which read the tile 12.6 ps worse than the flow's
-# for setup (run 008). Hold read within 0.3 ps of the flow's at FF (run
+# for setup (run 008). Hold read within 0.4 ps of the flow's at FF (run
 # 021), and a margin of 15 ps on run 022's top took about 2,500 hold buffers
 # for 2,569 endpoints, so the hold margin is small.
 FIX_VARS := FIX_SKIP FIX_SLEW_MARGIN FIX_SETUP_MARGIN FIX_HOLD_MARGIN

@@ -29,45 +29,44 @@ the resizer, judging a net's slew at its driver, left. Timed flat inside
 run 022's top, the tiles' own paths keep +8.6 ps of hold at FF and
 +24.8 ps at SS.
 
-The top (run 022) is built by make from its RTL (commit 3e23e46) on the
-views of run 021's tile, through every stage to GDS and views, and its
-whole sign-off run (commit 7ad1d11) ends SIGNOFF FAIL with 24 groups
-passing, DRC (on 286 of 1,428 windows), LVS by connectivity, IR drop,
-power (157.9 mW) and the benches among them. Open are slack, clocks and
-electrical: setup -137.0 ps at SS on 173 endpoints (-1.77 ns in all),
-the feeders' results into the band's collector over long repeater
-chains with the launching clock 163 ps late; hold -39.9 ps at SS and
--11.2 ps at FF into the record unit's registers under its fourth slot
-gate, whose clock arrives late over the gated subtree's detoured routes;
-port skew 169.2 ps at SS against 50 ps and clock slew 103.6 ps at TT on
-2 pins; 79 pins over the slew limit at SS. The two failed groups were
-of the configuration and the pending list (a crossing entry that no
-longer matched, and a pending row under which nothing failed), and both
-are mended. Flat timing across the hierarchy fails with the same top
-paths (setup -136.0 ps at SS, hold -20.9 ps at FF, where the tiles'
-results into the east feeders miss by up to 16.5 ps), and the top's
-scan shift simulation passes. Nearly all the slew misses, and the worst
-setup path, are halves of nets that the slew stage split and routed
-again at three to ten times their half perimeter: on the top the slew
-stage cut the violations from 320 to 134 but took setup from -305.2 to
--491.5 ps before the swap stage. Run 022's record (runs/) gives the
-stages, times, paths and the tool's lines.
+The top (run 023) is built by make from its RTL (commit 3e23e46) on the
+views of run 021's tile, through every stage to GDS and views (run 022
+up to its swap stage, then the fix stage of commit 578503b), and its
+whole sign-off run ends with slack, clocks and electrical open and every
+other group passing, DRC (on 286 of 1,428 windows), LVS by connectivity,
+IR drop (1.39%), power (157.9 mW) and the benches among them. Open are:
+setup -192.7 ps at SS on 130 endpoints (-1.44 ns in all), the feeders'
+results into the band's collector over long repeater chains; hold
+-5.9 ps at FF on 40 endpoints, the tiles' results into the east
+feeders, whose clock arrives after the tiles'; port skew 169.5 ps at SS
+against 50 ps and clock slew 103.6 ps at TT on 2 pins; 77 pins over the
+slew limit at SS. Flat timing across the hierarchy fails with the same
+top paths, and the top's scan shift simulation passes.
 
-A last repair stage (fix) now follows the swap stage: it sizes and
-buffers the endpoints that still fail on the extraction of the swapped
-database, and routes only the changed nets again. On run 022's swapped
-top its repair reads setup -1.7 ps at SS, hold +8.0 ps at SS and
--22.8 ps at FF on its own estimate; its route was running at this commit, and it has no
-sign-off run yet. The tile skips it.
+The fix stage (sizing and buffering of the endpoints that still fail
+after the threshold swaps, with only the changed nets routed again)
+took run 022's swapped top from hold -39.9 ps at SS to met and from
+-1.77 to -1.44 ns of total setup slack, but its worst setup path from
+-137.0 to -192.7 ps (run 022's whole sign-off run judged the top before
+it). Both that loss and nearly all the slew misses come from one cause,
+found with run 023: on the top's overflowed global-route grid, the
+incremental global route of the slew and fix stages takes a changed net
+around the gcells that the layer adjustments leave full, and the
+detailed router follows those guides, so that the split and repaired
+nets are routed at up to ten times their half perimeter. Without the
+adjustments for the incremental route, the slew stage's changed nets'
+guides over three times their half perimeter fall from 63 of 729 to 21
+(a scratch session). Runs 022 and 023 (runs/) give the stages, times,
+paths and the tool's lines.
 
 RTL freeze is declared at commit 3e23e46 (below). Every open item stands
 in `signoff/pending` with its figure. Earlier trials that changed no
 setting: run 013 (the tile with calibrated wire estimates) and run 014
 (three top variants to global route).
 
-![Final top](runs/images/022_top_final.png)
+![Final top](runs/images/023_top_final.png)
 
-The final top (run 022): the SRAM band on the west, eight tiles in four
+The final top (run 023): the SRAM band on the west, eight tiles in four
 rows of two, and the feeder registers in rows along the two channels that
 the tile rows face. Flops are blue, SLVT cells orange, clock gates and
 clock buffers green.
@@ -78,34 +77,37 @@ Figures are from the runs named. Run 021 is the whole sign-off run on the
 tile of run 017 taken by make through the slew stage on the flow of commit
 1bfb1b2 (sign-off command at commit ce43c2f); run 017 is the tile rebuilt
 by make from its RTL on the flow of commit f8a0a5f (tile RTL unchanged
-since ed5b07a). Run 022 is the whole sign-off run (commit 7ad1d11) on
-the top built by make on the flow of commits ecd1905 (to the eco stage)
-and 0ae4434 (from the slew stage), RTL of commit 3e23e46, with run 021's
-tile; its own checks ran on the same databases. Runs 008 to 016 are on
-older flows, 009 and earlier on older top RTL.
+since ed5b07a). Run 023 is the whole sign-off run (commit ccd9cd9) on
+the top built by make on the flow of commits ecd1905 (to the eco stage),
+0ae4434 (slew and swap stages) and 578503b (fix stage on), RTL of commit
+3e23e46, with run 021's tile; run 022 is the same top without the fix
+stage, judged by its own whole sign-off run (commit 7ad1d11). Each run's
+own checks ran on the same databases. Runs 008 to 016 are on older
+flows, 009 and earlier on older top RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile +16.4 ps setup at SS, +8.6 ps hold at FF (routed, sign-off extraction): met | 021 |
-| | | top -137.0 ps setup at SS (173 endpoints), -39.9 ps hold at SS, -11.2 ps at FF; flat timing with the tiles: -136.0 ps setup at SS, -20.9 ps hold at FF | 022 |
+| | | top -192.7 ps setup at SS (130 endpoints), -52.2 ps at TT, hold met at SS and TT, -5.9 ps at FF; flat timing with the tiles: -191.9 ps setup at SS, -13.2 ps hold at FF | 023 |
+| | | top before the fix stage: -137.0 ps setup at SS (173 endpoints), -39.9 ps hold at SS, -11.2 ps at FF; flat timing: -136.0 ps setup at SS, -20.9 ps hold at FF | 022 |
 | slew | 320 ps | tile none over at SS, TT or FF: met | 021 |
-| | | top 79 pins over at SS, worst 628.3 ps | 022 |
+| | | top 77 pins over at SS, worst 628.4 ps | 023 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 015 |
 | tile interval | 48 cycles | 48 cycles | 015 |
 | sweep time, 128 factors | 1,536 cycles | 1,536 cycles | top bench, workload run |
 | stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 789.0 to 844.0 ps (routed, extracted, `make check-stage-balance`) | 021 |
 | tile utilisation | 58%, routed | 58.8% (5,970.9 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 021 |
-| SLVT share | at most 35% a level | tile 8.54% of 47,243 cells, top 4.31% of 72,083 (`make check-vt`) | 021, 022 |
-| scan chains | at most 700 flops | tile 16 chains of 301 or 302, shifted through (4,827 flops); top 24 of at most 396, shifted through with the tiles' 128 (152 chains, 47,764 flops, `make check-scan-top`) | 021, 022 |
+| SLVT share | at most 35% a level | tile 8.54% of 47,243 cells, top 4.32% of 72,168 (`make check-vt`) | 021, 023 |
+| scan chains | at most 700 flops | tile 16 chains of 301 or 302, shifted through (4,827 flops); top 24 of at most 396, shifted through with the tiles' 128 (152 chains, 47,764 flops, `make check-scan-top`) | 021, 023 |
 | top outline | 1.25:1, long side south | 418.8 x 335.1 um | 022 |
 | channels | at most 10 um | 9.99 um | 011, 012 |
-| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.39% with ideal supplies on its M9 pins | 021, 022 |
+| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.39% with ideal supplies on its M9 pins | 021, 023 |
 | routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 022 |
 | clock skew | sign-off's limits | tile port skew 45.4 ps at SS (limit 50 ps), clock slew 34.2 ps at TT (limit 60 ps) | 021 |
-| | | top port skew 169.2 ps at SS (limit 50 ps), clock slew 103.6 ps at TT on 2 pins (limit 60 ps) | 022 |
-| power | | tile 10.12 mW in the tile bench's run; top 157.9 mW in the top bench's run, each tile counted at 10.12 mW | 021, 022 |
-| mutants | 26 of 30, 14 of 20 in control | tile 27/30 and 15/20, top 29/30 and 20/20 | 015, 022 |
-| coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.85% and 99.38% | 015, 022 |
+| | | top port skew 169.5 ps at SS (limit 50 ps), clock slew 103.6 ps at TT on 2 pins (limit 60 ps) | 023 |
+| power | | tile 10.12 mW in the tile bench's run; top 157.9 mW in the top bench's run, each tile counted at 10.12 mW | 021, 023 |
+| mutants | 26 of 30, 14 of 20 in control | tile 27/30 and 15/20, top 28/30 and 20/20 (29/30 in run 022) | 015, 023 |
+| coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.85% and 99.38% | 015, 023 |
 
 ## RTL freeze
 
@@ -127,42 +129,47 @@ level, is checked by CI on every commit.
 ## Open items and known weaknesses
 
 - The top is not signed off: slack, clocks and electrical are open in
-  run 022's sign-off run, and flat timing fails (the figures in
-  `signoff/pending`). The fix stage that follows the swap stage has no
-  sign-off run yet.
+  run 023's sign-off run, and flat timing fails (the figures in
+  `signoff/pending`).
 - The record unit's fourth slot gate drives a subtree whose clock
   arrives late over routes two and a half to four times the nets' half
-  perimeter in a region without congestion; this sets the top's hold
-  misses at SS, and the cause of the detours was not found. The port
+  perimeter in a region without congestion; this set run 022's hold
+  misses at SS, which the fix stage's hold buffers mend, and the cause
+  of the detours was not found. The flow's own timing reads the record
+  unit's beat registers 23.7 ps short of hold at FF, where the sign-off
+  command reads them met (not traced). The port
   skew comes from a few beat registers late on one leaf of the core
   clock's register tree (not traced further in this run).
-- The top's slew stage routes the halves of the nets that it splits at
-  up to ten times their half perimeter, which sets nearly all of the
-  top's slew misses and its worst setup path; the cause of the detours
-  (its incremental global route, or the detailed router in the crowded
-  rows) was not found.
+- The slew and fix stages' incremental global route detours changed
+  nets around the gcells that the top's layer adjustments leave full,
+  which sets nearly all of the top's slew misses and its worst setup
+  path. The flow still applies the adjustments there; a scratch build
+  of the slew, swap and fix stages without them was started in this run
+  and had not finished (run 023's record).
 - The tile's build is stale by make's stamps since commit af4cdfe
   changed the slew stage: the change acts only after DRT-1231, which
   none of the tile's three slew rounds met (their logs), so its result
   is expected unchanged, but the tile has not been rebuilt on it.
 - A mutant survives the top's bench: feeder 0's `op_valid[0]` register
-  stuck at 1 (29 of 30 caught). No test can kill it from the top's ports.
-  The tile samples that input only at its frame boundary, so the mutant
-  makes tile 0 work on the frames that the schedule leaves empty, and its
-  stray result beats land in tile 0's own result cycles, which the
-  collector reads only for messages issued to tile 0. A scratch
-  simulation of the mutant, built as the sign-off command builds it,
-  recorded every output port on every cycle of the bench's ten runs, and
-  every port matched the unmutated design. The RTL's own assertions
-  (feeder: operand beat outside the tile's ready cycle; collector: tile
-  result out of step with the issue history) fire on the same fault in
-  RTL simulation (128 times in the workload run), but the mutant runs
-  simulate a netlist from which assertions are removed. The only effect
-  is tile 0's extra activity. Another run of the mutant check (same
-  draw) left a second survivor, a node of the belief adder's leading-zero
-  tree that the first run had set aside after a proof of equivalence,
-  and whose proof timed out in the second (28 of 30, still over the bar
-  of 26).
+  stuck at 1. No test can kill it from the top's ports. The tile samples
+  that input only at its frame boundary, so the mutant makes tile 0 work
+  on the frames that the schedule leaves empty, and its stray result
+  beats land in tile 0's own result cycles, which the collector reads
+  only for messages issued to tile 0. A scratch simulation of the
+  mutant, built as the sign-off command builds it, recorded every output
+  port on every cycle of the bench's ten runs, and every port matched
+  the unmutated design. The RTL's own assertions (feeder: operand beat
+  outside the tile's ready cycle; collector: tile result out of step
+  with the issue history) fire on the same fault in RTL simulation (128
+  times in the workload run), but the mutant runs simulate a netlist
+  from which assertions are removed. The only effect is tile 0's extra
+  activity.
+- The top's mutant score depends on the machine's load: mutant 14, a
+  node of the belief adder's leading-zero tree, is set aside when the
+  command's own proof for it ends (37 s in run 022) and survives when
+  that proof stops unfinished, as it did in run 023 beside a scratch
+  build and in a scratch rerun of the mutant check (28 of 30, still over
+  the bar of 26).
 - In a scratch run with its error limit raised, the top bench printed
   its pass line after assertion errors; only the sign-off command's scan
   of the log for errors catches them.
