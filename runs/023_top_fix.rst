@@ -99,9 +99,10 @@ bounding boxes, sum of half perimeters       52.7 mm        42.8 mm
 (The pins' half perimeters sum to 30.3 mm.) The incremental route keeps
 every other net's routes and the adjustments' reserve, so on a grid
 that already overflows it takes a new net around the full gcells; the
-detailed router then follows those guides. The adjustments are meant
-for the first global route of the whole design; for a few hundred
-changed nets the detailed router can use the reserve.
+detailed router then follows those guides. Leaving the adjustments out
+of the incremental route would let the detailed router use their
+reserve for the few hundred changed nets; whether it can was not yet
+shown (below).
 
 Final stage and sign-off run
 ----------------------------
@@ -174,6 +175,8 @@ database with no adjustments for its incremental route, to be followed
 by the swap and fix stages. Its detailed route's first pass met 19,583
 violations (17,714 in run 022's slew stage), and it was stopped in the
 second pass after 95 minutes at six threads to give the sign-off run
-the cores. Whether the change helps setup and slew on the routed and
-extracted top is therefore still open, and the flow still applies the
-adjustments in both stages.
+the cores. Started again at eight threads while the sign-off run's DRC
+went on, its slew stage was still in its first detailed-route pass at
+this commit, and the session's end stops it. Whether the change helps
+setup and slew on the routed and extracted top is therefore still open,
+and the flow still applies the adjustments in both stages.
