@@ -149,7 +149,11 @@ level, is checked by CI on every commit.
 - The tile's build is stale by make's stamps since commit af4cdfe
   changed the slew stage: the change acts only after DRT-1231, which
   none of the tile's three slew rounds met (their logs), so its result
-  is expected unchanged, but the tile has not been rebuilt on it.
+  is expected unchanged, but the tile has not been rebuilt on it. Since
+  commit 578503b its final stage reads the fix stage's database, which
+  for the tile is a copy of the swapped one, so a make of the tile's
+  views reruns it from the slew stage (about two hours), and the whole
+  top after it if the tile's views change in content.
 - A mutant survives the top's bench: feeder 0's `op_valid[0]` register
   stuck at 1. No test can kill it from the top's ports. The tile samples
   that input only at its frame boundary, so the mutant makes tile 0 work
