@@ -174,6 +174,12 @@ level, is checked by CI on every commit.
   that proof stops unfinished, as it did in run 023 beside a scratch
   build and in a scratch rerun of the mutant check (28 of 30, still over
   the bar of 26).
+- The four-state reset simulation (`make check-reset`) passes, with
+  every control output known after the resets, but notes clock-gate
+  captures of an unknown enable after them: 3,960 in the tile (first the
+  schedule's word 54 gate at 12.5 ns) and 150,130 in the top (first
+  tile 0's schedule word 11 gate at 65.5 ns), in a run at commit
+  1389fec. Their source was not traced.
 - In a scratch run with its error limit raised, the top bench printed
   its pass line after assertion errors; only the sign-off command's scan
   of the log for errors catches them.
