@@ -32,3 +32,7 @@ max = 0
 [[goal]]
 figure = "bench_interval_cycles"
 max = 48
+
+[[goal]]
+figure = "die_area_um2"
+max = 10600

@@ -57,3 +57,7 @@ macro_mw = { fakeram_256x128 = 2.5, fakeram7_64x256 = 2.0 }
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 1536
+
+[[goal]]
+figure = "die_area_um2"
+max = 140400
