@@ -108,3 +108,10 @@ set_input_delay {*}$register -max 100 $register_chain_input
 set_input_delay {*}$register -min 0 $register_chain_input
 set_output_delay {*}$register 0 $register_chain_output
 set_false_path -to [get_ports {scan_out[*]}]
+
+# With scan_en low no scan flop samples its scan input, so the paths from
+# the scan inputs get no setup check here. Shift mode times them, and the
+# hold check stays. In flat timing of run 023, scan_in[38] read -98.8 ps
+# at SS into u_tile0, whose timing view checks its scan inputs at an
+# ideal input edge.
+set_false_path -setup -from [get_ports {scan_in[*]}]

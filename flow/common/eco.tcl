@@ -40,7 +40,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/routed.spef
 estimate_parasitics -placement
-read_spef $::env(STAGE_DIR)/routed.spef
+read_parasitics $::env(STAGE_DIR)/routed.spef
 file delete $::env(STAGE_DIR)/summary.txt
 eco_summary routed
 
@@ -81,10 +81,11 @@ foreach net [$block getNets] {
 # changed nets get new guides. With ECO_GUIDES = fresh (below) there is no
 # incremental mode. In either, the resizer estimates the nets that it
 # changes from their placement, and every other net keeps its extraction.
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+set fresh_guides [expr {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) eq "fresh"}]
+set adjustments [expr {$fresh_guides ? $::env(LAYER_ADJUSTMENTS) : $::env(INCREMENTAL_ADJUSTMENTS)}]
+foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set fresh_guides [expr {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) eq "fresh"}]
 if {!$fresh_guides} {
   global_route -start_incremental
 }

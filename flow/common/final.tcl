@@ -32,7 +32,7 @@ write_verilog -remove_cells $physical $::env(STAGE_DIR)/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/final.spef
-read_spef $::env(STAGE_DIR)/final.spef
+read_parasitics $::env(STAGE_DIR)/final.spef
 set parasitics_set 1
 
 # REPORTS

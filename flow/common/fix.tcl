@@ -34,7 +34,7 @@ proc fix_summary {tag} {
 # the nets that the repair creates or changes have parasitics at all
 # (EST-0027 otherwise); the extraction then replaces it on every other net.
 estimate_parasitics -placement
-read_spef $::env(STAGE_DIR)/routed.spef
+read_parasitics $::env(STAGE_DIR)/routed.spef
 file delete $::env(STAGE_DIR)/summary.txt
 fix_summary routed
 
@@ -68,7 +68,7 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Setup first, then hold, which keeps the setup slack that it finds.
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+foreach {layer adjustment} $::env(INCREMENTAL_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -175,6 +175,6 @@ write_db $::env(STAGE_DIR)/fix.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/rerouted.spef
-read_spef $::env(STAGE_DIR)/rerouted.spef
+read_parasitics $::env(STAGE_DIR)/rerouted.spef
 fix_summary rerouted
 puts [exec cat $::env(STAGE_DIR)/summary.txt]

@@ -90,7 +90,7 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
 
-if {$::env(STAGE_TIMING)} {
+proc read_stage_constraints {} {
   read_constraints $::env(SDC)
   if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
     read_constraints $::env(FLOW_SDC)
@@ -98,4 +98,42 @@ if {$::env(STAGE_TIMING)} {
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
   }
+  set ::constraints_read 1
+}
+
+# ROUTED DATABASE
+# Here the constraints wait for the extraction, which the stage reads by
+# read_parasitics. The port budgets count from the register nearest the
+# mean arrival as timed when the constraints are read. Picked before the
+# extraction, on run 023's top it sat 50 ps before the mean at SS and
+# 39 ps at FF, and every port path moved by about as much.
+set routed 0
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+}
+
+# read_spef without -corner annotates the first corner only. The fast
+# corner kept the placement estimate, and run 023's fix stage read 49.0 ps
+# of setup at FF on a path where sign-off read 33.0 ps.
+proc read_parasitics {file} {
+  foreach corner $::corners {
+    read_spef -corner $corner $file
+  }
+  if {$::env(STAGE_TIMING) && ![info exists ::constraints_read]} {
+    read_stage_constraints
+    # Read again, as sign-off does. Read only before the constraints, the
+    # tile's slow view came out with 12 ps more clock-to-output.
+    foreach corner $::corners {
+      read_spef -corner $corner $file
+    }
+  }
+}
+
+if {$::env(STAGE_TIMING) && !$routed} {
+  read_stage_constraints
 }

@@ -40,7 +40,7 @@ proc slew_summary {tag} {
 # PARASITICS
 # The extraction of the input database, made by flow/common/extract.tcl in
 # a session of its own, as for the swap stage.
-read_spef $::env(STAGE_DIR)/routed.spef
+read_parasitics $::env(STAGE_DIR)/routed.spef
 file delete $::env(STAGE_DIR)/summary.txt
 slew_summary routed
 
@@ -129,7 +129,7 @@ proc side_groups {terms dx dy} {
 # ROUTE TRACKING
 # The global router follows the edits, so that the split nets get new
 # guides and every other net keeps its own.
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+foreach {layer adjustment} $::env(INCREMENTAL_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -294,6 +294,6 @@ write_db $::env(STAGE_DIR)/slew.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/rerouted.spef
-read_spef $::env(STAGE_DIR)/rerouted.spef
+read_parasitics $::env(STAGE_DIR)/rerouted.spef
 slew_summary rerouted
 puts [exec cat $::env(STAGE_DIR)/summary.txt]

@@ -35,7 +35,7 @@ proc swap_summary {tag} {
 # PARASITICS
 # The extraction of the input database, made by flow/common/extract.tcl in
 # a session of its own so that the router's patches stay in this one.
-read_spef $::env(STAGE_DIR)/routed.spef
+read_parasitics $::env(STAGE_DIR)/routed.spef
 file delete $::env(STAGE_DIR)/summary.txt
 swap_summary routed
 
@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
 # changed net (315 nets lost their wires on the tile in a first trial of
 # this stage with the resizer's own threshold swap). The swaps are
 # therefore made here, by odb, and timed on the extraction.
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+foreach {layer adjustment} $::env(INCREMENTAL_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -343,7 +343,7 @@ foreach net $wired {
 }
 
 # The wires are unchanged, so the extraction still holds for every net.
-read_spef $::env(STAGE_DIR)/routed.spef
+read_parasitics $::env(STAGE_DIR)/routed.spef
 swap_summary swapped
 set handle [open $::env(STAGE_DIR)/summary.txt a]
 puts $handle [format "cells swapped %d (faster for setup %d, slew drivers %d, slower for hold %d; flops kept for hold %d); no cell moved, resized, added or reconnected, no wire lost" $swaps $setup_swaps $slew_swaps $hold_swaps [dict size $flops_kept]]

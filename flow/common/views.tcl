@@ -1,6 +1,6 @@
 # One corner is loaded, with the constraints' driving cells left out.
 source flow/common/open.tcl
-read_spef $::env(STAGE_DIR)/../final/final.spef
+read_parasitics $::env(STAGE_DIR)/../final/final.spef
 
 # The view holds the tree's insertion delay and no source latency.
 set_clock_latency -source 0 [all_clocks]

@@ -75,9 +75,12 @@ CTS_CLUSTER_DIAMETER := 30
 # Signals route on M2 to M5, the tile's top layer. The global router keeps
 # back a quarter of every layer, the platform's own figure. Half of M2 and
 # M3 overflowed in the middle of the tile at 57% utilisation (run 004).
-ROUTE_VARS := LAYER_ADJUSTMENTS CONGESTION_ITERATIONS
+ROUTE_VARS := LAYER_ADJUSTMENTS INCREMENTAL_ADJUSTMENTS CONGESTION_ITERATIONS
 LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 CONGESTION_ITERATIONS := 10
+# The incremental routes of the repair stages keep the same reserve; the
+# tile's global route ends without overflow.
+INCREMENTAL_ADJUSTMENTS := $(LAYER_ADJUSTMENTS)
 
 # REPAIR ON EXTRACTED WIRES
 # Slew is repaired to 10% inside the limit, and setup and hold to 10 ps, on

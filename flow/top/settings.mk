@@ -131,9 +131,10 @@ CTS_MACRO_CLUSTER_DIAMETER := 50
 # keeps back a tenth of them and a quarter of the layers below. On the
 # database of run 009 that cut the overflow of the first global route from
 # 7,277 to 2,763 tracks.
-ROUTE_VARS := LAYER_ADJUSTMENTS CONGESTION_ITERATIONS
+ROUTE_VARS := LAYER_ADJUSTMENTS INCREMENTAL_ADJUSTMENTS CONGESTION_ITERATIONS
 LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
 CONGESTION_ITERATIONS := 10
+INCREMENTAL_ADJUSTMENTS := $(LAYER_ADJUSTMENTS)
 
 # REPAIR ON EXTRACTED WIRES
 # Slew is repaired to 10% inside the limit, and setup and hold to 10 ps, on
