@@ -20,6 +20,17 @@ LEVELS = {
 BENCH_DIR = pathlib.Path("tests/reset")
 SUPPORT = [BENCH_DIR / "reset_check_pkg.sv", BENCH_DIR / "ICGx1_ASAP7_75t_R.sv"]
 
+# Clock gates that may capture an unknown enable after reset: those of the
+# tile's working-storage words, whose registers hold data and have no reset.
+# The tile's direction register takes op_dir in every frame, also in a frame
+# without op_valid, where op_dir may be unknown, and it steers the word loads
+# in slots 3 and 4. The tile's testbench shows that no such capture reaches a
+# result beat of a message with known operands. A capture at any other gate
+# fails the check.
+DATA_GATES = re.compile(r"\.u_schedule\.g_word\[\d+\]\.u_word\.u_gate\.u_icg$")
+GATE_LINE = re.compile(r"^unknown enable: (\S+), (\d+) captures, first at ([\d.]+) ns$")
+TOTAL_LINE = re.compile(r"^(\d+) clock-gate captures of an unknown enable after the resets?$")
+
 
 class CheckError(Exception):
     pass
@@ -132,14 +143,37 @@ def run_level(level, args, lengths):
     if assertions:
         print(f"  {len(assertions)} assertion messages in all, see {log}")
     for line in lines:
-        if line.startswith(("ERROR:", "VCD", "WARNING")) or line.lstrip().startswith("Time:") or "$finish" in line:
+        if line.startswith(("ERROR:", "VCD", "WARNING", "unknown enable:")) or line.lstrip().startswith("Time:") \
+                or "$finish" in line:
             continue
         print(f"  {line}")
+
+    # UNKNOWN ENABLES
+    gates = []
+    for line in lines:
+        if line.startswith("unknown enable:"):
+            match = GATE_LINE.match(line)
+            if match is None:
+                fail(f"{level}: unparsed line in {log}: {line}")
+            gates.append((match.group(1), int(match.group(2)), float(match.group(3))))
+    totals = [int(match.group(1)) for match in map(TOTAL_LINE.match, lines) if match]
+    if len(totals) != 1 or totals[0] != sum(count for _, count, _ in gates):
+        fail(f"{level}: the per-gate captures in {log} do not add up to the testbench's total")
+    data = [gate for gate in gates if DATA_GATES.search(gate[0])]
+    other = [gate for gate in gates if not DATA_GATES.search(gate[0])]
+    if data:
+        first = min(data, key=lambda gate: gate[2])
+        print(f"  {sum(gate[1] for gate in data)} captures at {len(data)} working-storage word gates, "
+              f"first {first[0]} at {first[2]:.3f} ns")
+    for name, count, first_ns in sorted(other, key=lambda gate: gate[2])[:20]:
+        print(f"  ERROR unknown enable at {name}: {count} captures, first at {first_ns:.3f} ns")
+    if other:
+        print(f"  {len(other)} other gates captured an unknown enable after the reset")
 
     verdicts = [line for line in lines if line.startswith("RESET ")]
     if result.returncode != 0 or verdicts != ["RESET PASS"] or any(line.startswith("ERROR") for line in lines):
         return False
-    return True
+    return not other
 
 
 def main():

@@ -1428,11 +1428,20 @@ module gbp_top_tb;
 
   // MAIN
   initial begin
+    int simulator_error_limit;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("top bench: test %s, seed %0d", test_name, seed);
+
+    // A failed assertion in the RTL stops Verilator before the pass line,
+    // and the bench can't count it. A raised error limit lets the run go on
+    // past such failures, so the run is failed here.
+    if ($value$plusargs("verilator+error+limit+%d", simulator_error_limit) && simulator_error_limit > 1) begin
+      fail($sformatf("simulator error limit raised to %0d, so failed RTL assertions can't stop the run",
+                     simulator_error_limit));
+    end
 
     case (test_name)
       "workload", "hub20": watchdog_cycles = 40000;

@@ -16,11 +16,15 @@ module ICGx1_ASAP7_75t_R (
   // After that an unknown enable gives an unknown clock, as in the kit.
   logic open_latch = 1'b0;
   logic unknown_capture = 1'b0;
+  int   captures = 0;
+  real  first_capture_ns;
 
+  // Icarus 13 returns wrong results from $isunknown on an expression such
+  // as ENA | SE, so the enable is compared with 0 and 1 instead.
   always @(CLK or ENA or SE) begin
     if (CLK === 1'b0) begin
       open_latch = checking ? ENA | SE : (ENA | SE) === 1'b1;
-      unknown_capture = $isunknown(ENA | SE);
+      unknown_capture = (ENA | SE) !== 1'b0 && (ENA | SE) !== 1'b1;
     end
   end
 
@@ -29,10 +33,17 @@ module ICGx1_ASAP7_75t_R (
   // UNKNOWN ENABLES AFTER RESET
   always @(posedge CLK) begin
     if (checking && unknown_capture) begin
-      if (unknown_enables == 0) begin
-        first_unknown_gate = $sformatf("%m at %0.3f ns", $realtime);
+      if (captures == 0) begin
+        first_capture_ns = $realtime;
       end
+      captures++;
       unknown_enables++;
+    end
+  end
+
+  final begin
+    if (captures != 0) begin
+      $display("unknown enable: %m, %0d captures, first at %0.3f ns", captures, first_capture_ns);
     end
   end
 

@@ -64,11 +64,17 @@ module gbp_tile_reset_tb;
   end
 
   // RESULT BEATS
+  // The second message's operands are known, so its two result beats must be
+  // known too, although idle frames with an unknown op_dir follow it.
   int result_beats = 0;
+  int unknown_result_beats = 0;
 
   always @(posedge clk_core) begin
     if (checking && res_valid === 1'b1) begin
       result_beats++;
+      if (result_beats > 2 && $isunknown(res_data)) begin
+        unknown_result_beats++;
+      end
     end
   end
 
@@ -97,10 +103,12 @@ module gbp_tile_reset_tb;
       $display("ERROR expected 4 result beats");
       errors++;
     end
-    if (unknown_enables != 0) begin
-      $display("note: %0d clock-gate captures of an unknown enable after the reset, first %s",
-               unknown_enables, first_unknown_gate);
+    if (unknown_result_beats != 0) begin
+      $display("ERROR %0d result beats of the message with known operands hold unknown bits",
+               unknown_result_beats);
+      errors++;
     end
+    $display("%0d clock-gate captures of an unknown enable after the reset", unknown_enables);
     if (errors == 0) begin
       $display("RESET PASS");
     end else begin
@@ -136,8 +144,9 @@ module gbp_tile_reset_tb;
 
     repeat (check_cycles) @(posedge clk_core);
 
-    // Two messages with unknown operands, one in each direction. Gated
-    // registers that the reset missed show up once the schedule runs.
+    // Two messages, one in each direction, the first with unknown operands
+    // and the second with known ones. Gated registers that the reset missed
+    // show up once the schedule runs.
     for (int message = 0; message < 2; message++) begin
       waited = 0;
       @(negedge clk_core);
@@ -152,9 +161,17 @@ module gbp_tile_reset_tb;
       end
       op_valid = 1'b1;
       op_dir = message[0];
-      @(negedge clk_core);
-      op_valid = 1'b0;
-      op_dir = 1'bx;
+      for (int beat = 0; beat < 5; beat++) begin
+        if (message == 1) begin
+          for (int i = 0; i < 16; i++) begin
+            op_data[32*i +: 32] = 32'h3F80_0000 + (32'(16 * beat + i) << 16);
+          end
+        end
+        @(negedge clk_core);
+        op_valid = 1'b0;
+        op_dir = 1'bx;
+      end
+      op_data = 'x;
     end
     repeat (3 * TILE_INTERVAL) @(posedge clk_core);
     @(negedge clk_core);

@@ -211,10 +211,7 @@ module gbp_top_reset_tb;
     if (belief_beats != 2 * NUM_POSES || !dump_ended) begin
       record_error($sformatf("expected a dump of %0d beats ending with bel_last", 2 * NUM_POSES));
     end
-    if (unknown_enables != 0) begin
-      $display("note: %0d clock-gate captures of an unknown enable after the resets, first %s",
-               unknown_enables, first_unknown_gate);
-    end
+    $display("%0d clock-gate captures of an unknown enable after the resets", unknown_enables);
     if (errors == 0) begin
       $display("RESET PASS");
     end else begin
