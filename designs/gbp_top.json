@@ -3,6 +3,7 @@
   "files": [
     "rtl/gbp_pkg.sv",
     "rtl/gbp_belief_store.sv",
+    "rtl/gbp_channel_mouth.sv",
     "rtl/gbp_clock_gate.sv",
     "rtl/gbp_command_control.sv",
     "rtl/gbp_core_regs.sv",

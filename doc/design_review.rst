@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan and the
-requirements added the cases R2-1 to R2-4. Every fix below is in the
+requirements added the cases R2-1 to R2-4, and the review of the revised
+floorplan, with the store band between the tile columns, added R3-1 to
+R3-4. Every fix below is in the
 specification or the interface document, and each case has the test or run
 that covers it. A case marked open has no passing test yet, and stands in
 ``signoff/pending`` or ``tb/pending`` until it has.
@@ -118,6 +120,40 @@ Serious findings
      - Top bench run ``test=reg_reset_write``: the master changes its fields
        during the register-port reset, and the write takes effect once with
        its original fields or not at all.
+   * - R3-1
+     - With the band between the tile columns, one collector register per
+       result bit still merges all four feeder groups. The west tile's bit 0
+       lies at x 3.2 um and the east tile's bit 287 at x 415.6 um, so every
+       point in the band is at least 286.5 um (Manhattan) from the farther of
+       them. The tile clock pins are clocked about 350 ps ahead of the feeder
+       flops, so OCV costs at least 35 ps on these paths.
+     - One register stage at each channel mouth inside the band
+       (``u_mouth0`` to ``u_mouth3``) on the operand and the result bus, so
+       that no segment is longer than about 145 um. The feeders no longer
+       chain their result buses. Beat 0 moves to cycle 10 of the issue slot
+       and the message and belief writes to cycles 74 and 81. A message is
+       pending 75 cycles (13 slots), inside ``INFLIGHT_SLOTS`` of 20.
+     - The model's sweep time with the mouth stages (1,536 cycles on the
+       workload and on the 20-factor graph, ``model/workload.py`` and
+       ``model/test_model.py``), and ``FIGURE sweep_cycles`` 1536 in the top
+       bench's ``test=workload`` run. The routed top's worst setup path and
+       the lengths of its longest bus nets: open, the top is not yet routed
+       on the revised floorplan.
+   * - R3-2
+     - Eight 256x128 SRAMs need two tiers, since one tier of eight is
+       133.8 um wide against 128.06 um of band. The band is 150.66 um tall
+       between the mouths and 73.44 and 78.57 um beyond them, all under a
+       two-high column's 169.08 um, so a tier stands at a mouth's height. A
+       tier at the band edge closes a mouth, since only M6 crosses an SRAM
+       east to west, and one group's 800 bus wires would need 65 um of it
+       against a 9.99 um mouth.
+     - Logic strips of at least 12 um along both band edges and between the
+       column pairs (18.25, 18.20 and 18.25 um), with back-to-back R0 and MY
+       columns, so that every mouth opens onto logic and every SRAM's pins
+       face a strip. The factor tier stands across C12 and the message tier
+       across C34.
+     - The floorplan check (``scripts/check_floorplan.py``: mouth and pin-edge
+       lines), and the trial global route by region in run 024.
 
 Minor findings
 --------------
@@ -170,3 +206,18 @@ Minor findings
      - 58% is measured on the routed tile, and the outline is sized from the
        post-scan area with growth allowed.
      - The floorplan check on the routed tile. Not routed yet.
+   * - R3-3
+     - Read literally, T0 and T1 stand 128.06 um apart across the band, where
+       the requirements allow channels between tiles of at most 10 um.
+     - None to the plan. The band is the top's store and logic region, not a
+       channel, and every gap between two adjacent tiles is at most 10 um.
+       The specification states this reading.
+     - The floorplan check, which measures all ten pairs of adjacent tiles
+       (C12 and C34 9.99 um, C23 3.78 um).
+   * - R3-4
+     - 418.8 - 2 x 144.29 - 2 x 1.08 = 128.06 um, not 130 um, and a 130 um
+       band gives a 1.256:1 die.
+     - The band is 128.06 um wide (125.90 um for cells inside the halos),
+       derived in the specification.
+     - The floorplan check's outline ratio (1.2500:1) and die area
+       (140,335 um2 against 140,400).

@@ -17,8 +17,8 @@ module             contents
 ``gbp_fp``         ``fms(a, b, c)``, ``rcp(x)``, the derived ``add``, ``sub``
                    and ``mul``, and conversions ``to_bits`` and ``to_float``
 ``gbp_model``      the operation list of one message, ``message()``, ``fold()``
-``gbp_top_model``  package parser, record framing, stores, scheduler, sweeps,
-                   registers and dump
+``gbp_top_model``  package parser, record framing, stores, slot timing,
+                   scheduler, sweeps, registers and dump
 ``workload``       planar pose-graph factors and the workload graph
 ``make_vectors``   writes every file in ``tests/cases/``
 ``test_model``     unit tests
@@ -53,21 +53,21 @@ tile schedule and the model's own results cannot differ.
 
 Every value has one name, written once:
 
-============== ============================================================
-name           value
-============== ============================================================
-``B<i>``       source belief, Gaussian index ``i``
-``MS<i>``      stored message from the factor to the source
-``MD<i>``      stored message from the factor to the destination
-``E<i>.0``     ``J_eta[i]`` as selected from the factor by the direction
-``J<i><j>.0``  ``J[i][j]``, ``i <= j``, as selected by the direction
-``E<i>.<v>``   ``J_eta[i]`` after its ``v``-th write
-``J<i><j>.<v>`` ``J[i][j]`` after its ``v``-th write
-``T<i>``       incoming message
-``R<k>``       reciprocal of pivot ``k``
-``L<k><m>``    multiplier of row ``m`` in pivot step ``k``
-``D<i>``       change
-============== ============================================================
+================ ============================================================
+name             value
+================ ============================================================
+``B<i>``         source belief, Gaussian index ``i``
+``MS<i>``        stored message from the factor to the source
+``MD<i>``        stored message from the factor to the destination
+``E<i>.0``       ``J_eta[i]`` as selected from the factor by the direction
+``J<i><j>.0``    ``J[i][j]``, ``i <= j``, as selected by the direction
+``E<i>.<v>``     ``J_eta[i]`` after its ``v``-th write
+``J<i><j>.<v>``  ``J[i][j]`` after its ``v``-th write
+``T<i>``         incoming message
+``R<k>``         reciprocal of pivot ``k``
+``L<k><m>``      multiplier of row ``m`` in pivot step ``k``
+``D<i>``         change
+================ ============================================================
 
 A leading ``-`` on an operand inverts its sign bit (``-R0`` in the
 multipliers). The constants are ``ONE``, ``MINUS_ONE`` and ``MINUS_ZERO``.
@@ -92,6 +92,17 @@ message row) and ``last_idle`` the idle slots. ``SWEEP_CYCLES`` is the
 largest interval between first issues of consecutive sweeps, in slots times
 ``SLOT_CYCLES``.
 
+``slot_timing()`` places one message's store accesses in cycles from its
+issue slot, from ``TILE_LATENCY``, ``FMS_STAGES`` and the two channel-mouth
+stages, with the collector's extra result register and late belief write
+where the specification's rules call for them. It also gives the in-flight
+time and the fewest slots that cover it. ``store_conflicts()`` lists the
+accesses of one store that share a phase when a message is issued in every
+slot. The unit tests hold the present timing (tile beat 0 in cycle 10,
+message write in 74, belief write in 81, 13 slots in flight), check every
+tile latency from 48 to 96 cycles against ``INFLIGHT_SLOTS``, and show the
+conflict check failing at a latency of 62 without the extra register.
+
 Workload
 --------
 
@@ -102,6 +113,16 @@ relative-pose factor ``J^T Omega J`` with its information vector, taken at a
 noisy estimate of the poses. Pose 0 has a firm prior and every other pose a
 weak one. The 20-factor case uses the same generator with eighteen forced
 loop closures.
+
+The sweep times below are printed by ``python3 model/workload.py`` with the
+package as it stands, one register stage at each channel mouth on the
+operand and on the result bus (``OPERAND_MOUTH_STAGES`` and
+``RESULT_MOUTH_STAGES`` of 1), ``SCHED_WINDOW`` 16 and ``INFLIGHT_SLOTS``
+20. The same script reports the message's pending time as 75 cycles, or at
+least 13 slots. The schedule depends on the mouth stages only through the
+in-flight time, and 20 slots still cover it, so the issue order is the one
+without the mouth stages and ``model/test_model.py`` checks the workload's
+1,536 cycles.
 
 ================= ======= ====== ========= ================ ===========
 graph             max     mean   sweeps    ``SWEEP_CYCLES`` issue slots
@@ -114,6 +135,11 @@ workload          13      4.0    4         1,536            1,034
 No slot is idle until the last sweep drains. The idle slots at the end (10
 and 11) fall after the last first issue, so they are outside the counter,
 and a bench that divides the run's cycles by its sweeps sees them.
+
+The script also finds the smallest window that reaches 1,536 cycles for a
+few in-flight times. At the 13 slots that the pipeline needs it is 7 edges
+for the workload and 6 for the 20-factor graph, at 20 slots it is 10 and
+11, and at 21 slots it is 15 and 11.
 
 Tile vectors
 ------------

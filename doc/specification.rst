@@ -258,12 +258,59 @@ in flight together, and their folds are applied in issue order.
 ``INFLIGHT_SLOTS`` covers the time from a message's first store read to its
 last belief write, so no belief is read while a write to it is pending.
 
+Every message passes the same pipeline, so each of its store accesses falls
+in a fixed cycle. We count cycles from the first cycle of the issue slot.
+The operand sequencer reads the five operand rows in cycles 6 to 10, the
+first cycles of the next slot. A row reaches the band's operand register two
+cycles after its read, and then passes the mouth register of the tile's
+feeder group (``OPERAND_MOUTH_STAGES``) and the feeder's operand register, so
+beat 0 reaches the tile in cycle 10. The new message leaves the tile
+``TILE_LATENCY - 2`` cycles after beat 0 and passes the feeder's result
+register, the mouth register (``RESULT_MOUTH_STAGES``) and the band's result
+register, where it is held in cycle 74 and written to the message store.
+Tile k therefore leaves reset so that its ``op_ready`` is high in phase 4 of
+slot k, one phase later than without the mouth stages.
+
+================================ ======== ======= =========
+access                           store    cycle   phase
+================================ ======== ======= =========
+source belief read               beliefs  6       0
+message to the source read       messages 7       1
+factor rows 0 and 1 read         factors  8, 9    2, 3
+old message to the destination   messages 10      4
+destination belief read          beliefs  73      1
+new message write                messages 74      2
+belief write                     beliefs  81      3
+================================ ======== ======= =========
+
+The phase is the cycle modulo ``SLOT_CYCLES``. With a message issued in
+every slot, no two accesses of one store share a phase. Two rules keep this
+for other tile latencies, and neither applies at the present values:
+
+* Where the message write would fall in a message-read phase (1 or 4), or
+  the destination read in phase 0, the collector adds one result register,
+  which moves every result access one cycle later.
+* Where the belief write would fall in phase 0, it waits one cycle and is
+  taken from the fold register.
+
+A message is pending from its source read in cycle 6 to its belief write in
+cycle 81, 75 cycles. A message issued k slots later reads its source belief
+in cycle 6k + 6, so k must be at least 13. Without the mouth stages the
+pending time was 73 cycles, also 13 slots. ``INFLIGHT_SLOTS`` is 20, which
+covers every tile latency up to the 96-cycle limit (at most 19 slots), so the
+two mouth stages leave the release, the issue order and the sweep time as
+they were. The reference model computes this timing from the parameters and
+gives the sweep times with the mouth stages (model document, Workload).
+
 Belief read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The destination belief is read ahead of the change, added to it in three
-beats of three values, and written back as one row. This takes about 8
-cycles, while results of one destination can arrive 6 cycles apart. The
+beats of three values, and written back as one row. The row is read in cycle
+73, one cycle before the new message reaches the band's result register. Its
+beats enter the adder in cycles 75 to 77, with the change held in that
+register, and the row is written in cycle 81. This takes 8 cycles, while
+results of one destination can arrive 6 cycles apart. The
 adder therefore forwards its own output to a later update of the same
 belief. Whether to forward is decided when the belief is read: every update
 of that row whose write is still pending at the read supplies the operand,
@@ -297,34 +344,353 @@ Signals route on M2 to M5.
 Top
 ~~~
 
-The die is 1.25:1 with the long side south. Its width is the store band, a
-5 um gap and two tile widths with a 4 um gap between them. Its height is a
-10 um south strip, four tile heights, the channels C12 and C34 of just under
-10 um, C23 of about 4 um and a 5 um north strip.
+The eight tiles stand in two columns of four, flush with the core's west
+and east edges, and the store band runs the full height between them.
+Rows 1 to 4 count from the south, with ``u_tile0``, ``u_tile2``,
+``u_tile4`` and ``u_tile6`` in the west column and the odd tiles in the
+east. Row 1 is mirrored about x and row 2 is not, so their pins face each
+other across channel C12, and rows 3 and 4 face each other across C34 in
+the same way. Each channel half holds one feeder group, and its buses
+reach the band through that channel's mouth without crossing another tile
+or channel.
 
-* The store band holds the ten SRAMs in four columns. Each column has a
-  factor bank above a message bank. Columns are mirrored in pairs so that
-  every pair faces one logic channel of about 18 um, where the store
-  controllers sit. The two belief banks face each other at the south end,
-  next to the stream logic and the pins.
-* The tiles stand in four rows of two. Rows 1 and 3 are mirrored about x, so
-  rows 1 and 2 face each other across C12 and rows 3 and 4 across C34. The
-  feeder groups sit in the west and east halves of C12 and C34. C23 and the
-  channel between the tile columns carry repeaters and routing.
+============= ============ ========================= ===============
+feeder group  channel half tiles                     mouth
+============= ============ ========================= ===============
+``u_feeder0`` C12 west     ``u_tile0``, ``u_tile2``  ``u_mouth0``
+``u_feeder1`` C12 east     ``u_tile1``, ``u_tile3``  ``u_mouth1``
+``u_feeder2`` C34 west     ``u_tile4``, ``u_tile6``  ``u_mouth2``
+``u_feeder3`` C34 east     ``u_tile5``, ``u_tile7``  ``u_mouth3``
+============= ============ ========================= ===============
+
+We derive the outline from the tile's abstract (144.29 x 73.44 um), a
+1.08 um core margin and the 0.27 um row grid:
+
+* Height: a 10.26 um south strip, four tiles, C12 and C34 of 9.99 um, C23
+  of 3.78 um and a 5.13 um north strip give a die of 335.07 um.
+* Width: 1.25 times the height, on the site grid, is 418.82 um, with a core
+  of 416.66 um. The tile columns take 2 x 144.29 um, and the west column
+  stands 0.024 um in from the core edge so that its origin lies on the M5
+  track pitch. The band is the remaining 128.06 um, or 125.90 um between
+  the tiles' 1.08 um halos. A band of 130 um would make the die 1.256:1.
+* Area: 418.82 x 335.07 um is 140,335 um2, within the specification's
+  limit of 140,400 um2.
+
+The requirement that channels between tiles are at most 10 um applies to
+every gap between two adjacent tiles, that is C12, C23 and C34 in each
+column. The band between the columns is the top's own store and logic
+region, not a channel, so ``u_tile0`` and ``u_tile1`` stand 128.06 um
+apart.
+
+Store band
+^^^^^^^^^^
+
+Eight 256x128 SRAMs side by side would need 133.8 um, so they stand in two
+tiers of four. A column two SRAMs high needs 169.08 um, but the band is
+only 150.66 um tall between the mouths and 73.44 and 78.57 um beyond them,
+so each tier stands across one mouth. Over an SRAM only M6 runs east to
+west, and a tier reaching the band edge would close the mouth beside it.
+Logic strips therefore run along both band edges and down the middle, with
+the SRAMs between them in pairs of columns back to back. The three strips
+share 128.06 - 2 x 1.08 - 2 x (2 x 16.72 + 2 x 1.08) = 54.70 um, and every
+strip must keep at least 12 um for cells.
+
+====== ====== ============ ==================================================
+x from x to   part         contents
+====== ====== ============ ==================================================
+146.47 164.72 west strip   C12 and C34 west mouths, bank 0 pins (18.25 um)
+165.81 182.53 column 0     bank 0, R0 (pins west)
+182.53 199.25 column 1     bank 1, MY (pins east)
+200.33 218.52 middle strip bank 1 and 2 pins, belief bank pins (18.20 um)
+219.60 236.32 column 2     bank 2, R0 (pins west)
+236.32 253.04 column 3     bank 3, MY (pins east)
+254.12 272.38 east strip   C12 and C34 east mouths, bank 3 pins (18.25 um)
+====== ====== ============ ==================================================
+
+====== ====== ============ ==================================================
+y from y to   part         contents
+====== ====== ============ ==================================================
+1.08   11.34  south strip  port buffers, first stream and register-port
+                           registers
+11.38  58.18  south end    belief banks under the column pairs, record and
+                           dump units, register port
+60.48  144.48 lower tier   factor banks 0 to 3, across C12 (84.78 to 94.77)
+144.48 195.50 middle       rows across the whole band, between the tiers
+195.50 279.50 upper tier   message banks 0 to 3, across C34 (245.43 to 255.42)
+279.50 333.99 north end    rows across the whole band
+====== ====== ============ ==================================================
+
+Positions are in um. The strips' ranges and widths are those of their
+cell rows, between the macros' 1.08 um halos.
+
+The lower tier starts right above the belief banks, and the upper tier is
+its mirror image about the middle between the mouths. The factor store
+takes the lower tier because its one writer is the record unit at the
+south end, which writes 512-bit rows taken from the factor stream. That
+is the widest store path leaving the south end. The message store is
+written by the result collector, whose register merges the result buses
+of all four mouths and so belongs in the middle of the band, equally near
+both tiers. Both stores are read into the operand register, which feeds
+all four mouths. The belief banks face the middle strip, beside the record
+unit, the dump unit and the collector's read-modify-write.
+
+Registers at the channels
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Each feeder register is fixed for global placement in its channel half,
+  at the tile pins that it drives or reads, which lie at the same x on both
+  facing tiles.
+* Each mouth registers its group's operand and result buses once more, in
+  the band's edge strip at the end of its channel. Its registers are fixed
+  for global placement in the strip rows nearest the channel's centre,
+  filling at most 60% of each row to leave room for buffers and clock
+  leaves. The floorplan stops on a netlist without mouth registers unless
+  ``ALLOW_NO_MOUTH_REGISTERS`` is 1, which only a trial on an older
+  netlist may set.
+* Repair and legalisation may resize and move both kinds afterwards.
+* C23 lies between the backs of rows 2 and 3 and leads nowhere. A soft
+  blockage keeps logic out of it and lets repair place repeaters there.
+
+Pins and power
+^^^^^^^^^^^^^^
+
 * The south edge carries both streams, interleaved byte by byte in the
   bridge's order from the west, then the stream control, then the register
-  port with its own control last. ``clk_core`` and ``rst_core_n`` are at the
-  middle. Scan pins are on the north edge, each tile's above its column.
+  port with its own control last (``flow/top/bridge_bus.csv``). The 596
+  pins lie on every fourth M5 track (0.192 um) in one group of 114.24 um
+  under the band, from x = 152.36 to 266.60 um. ``clk_core`` is at the
+  middle of the edge (x = 209.39 um), with ``rst_core_n`` beside it.
+* Scan pins are on the north edge, each tile's above its column and the
+  top's own above the band.
 * The top's grid runs M5 and M6 straps over the cells and SRAMs, M7 straps
   joining M6 to an M8 and M9 mesh, and the M9 straps are the supply pins.
   Its M6 straps run along the tiles' pin edges, and each pair stands at
-  least 1 um from every pin edge (1.284 um on this floorplan), so that the
+  least 1 um from every pin edge (1.284 um on these rows), so that the
   router reaches the tiles' M5 pins from above (run 011).
 
-With the plan's first tile estimate of 126 x 63 um, this gave a die of
-367.5 x 294.0 um and a band of 104.2 um (run 003). With the tile's own
-abstract (144.29 x 73.44 um) it is 418.8 x 335.1 um with a band of 119.1 um
-(run 005).
+The first floorplan (runs 003 to 023) had the band along the west edge
+and a 4 um channel between the tile columns. The east feeder groups' buses
+then crossed the west tiles and the crossings of C12 and C34 with that
+channel, the global route overflowed in every run, and the path of about
+300 um from the east feeders to the collector set the worst routed setup
+slack. With the band between the columns, every bus stays in its own
+channel half, and the mouth registers cut the longest segment to about one
+tile length.
+
+Routing resources
+~~~~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7. M2, M4 and M6 run east-west and M3, M5
+and M7 north-south, on pitches of 0.036, 0.036, 0.048, 0.048, 0.064 and
+0.064 um (the ASAP7 technology LEF and the platform's track definitions).
+M2 has six free tracks in each 0.27 um row besides the rail. The tile's
+obstruction covers M1 to M5, so over a tile only M6 and M7 are free.
+
+A track is usable where it keeps the technology LEF's spacing to the top's
+power grid. A shape wider than the minimum needs 0.072 um on M4 to M7, so
+each strap costs more tracks than its own width:
+
+* An M6 strap pair (two 0.288 um straps 0.096 um apart, pitch 5.4 um)
+  takes about 13 of the 84 M6 tracks in each pitch. Two pairs lie inside
+  each of C12 and C34, 1.284 um from the pin edges.
+* An M7 strap pair (two 0.544 um straps 0.544 um apart, pitch 21.6 um)
+  takes 23 or 24 of 337 tracks.
+* An M5 strap pair of the core grid (two 0.12 um straps 0.072 um apart,
+  pitch 5.4 um) takes 10 of 112 tracks.
+* Every M5 strap reaches the M2 rails of its net through a via stack with a
+  0.12 x 0.046 um M4 pad on each rail. An M4 wire that passes a strap pair
+  must clear a pad on every rail, and only 10 of the 45 M4 tracks in eight
+  rows do. In rows of cells M4 therefore keeps 22% of its tracks for wires
+  that pass the straps. The halo rows beside the tiles have no rails and
+  keep all of theirs.
+
+We keep 10% of every layer's usable tracks in reserve, for the vias of wires
+that change layer in a crossing and for the nets that the slew and fix
+stages route again. Those stages changed 283 to 729 nets in runs 022 and
+023, and their incremental routes went around full gcells (run 023). The
+counts below take every track against the strap positions of run 023's
+power grid stage. The new floorplan keeps them, since its tile rows and
+channels stand where they did.
+
+Each feeder group exchanges 817 wires with the band: the operand bus of 518
+(data and control), the result bus of 289, the group's reset, check enable,
+scan enable and two tile resets, its clock branch and about four scan
+stitches (an estimate, since the chains are stitched by placement). Each
+tile has 839 signal pins on its channel edge, and its 32 scan pins come
+down over its column from the north edge.
+
+Mouths
+^^^^^^
+
+A group's wires reach its channel half through the mouth or on M6 over the
+two tiles that face the channel, and drop into the channel on M7 near their
+feeder registers.
+
+======== ====================== ============= ============= ===== ====
+mouth    channel section        M6 over the   after reserve wires use
+         (M2 + M4 + M6)         facing tiles
+======== ====================== ============= ============= ===== ====
+C12 west 229 + 82 + 130 = 441   977 + 963     2,143         817   38%
+C12 east 229 + 82 + 130 = 441   977 + 963     2,143         817   38%
+C34 west 229 + 81 + 130 = 440   963 + 976     2,141         817   38%
+C34 east 229 + 81 + 130 = 440   963 + 976     2,141         817   38%
+======== ====================== ============= ============= ===== ====
+
+The channel section alone holds 397 wires after the reserve, so about 420
+wires of each group, some 210 over each facing tile, must take M6 over the
+tiles. The feeder cells' own pins take much of the channel's M2, which moves
+more of them there.
+
+In front of each mouth the buses turn north in the band's edge strip,
+towards the operand register and the collector between the SRAM tiers.
+They share the strip with the 267 signal pins of the SRAM column that faces
+it, and M5 and M7 over that column add vertical tracks.
+
+============ =============== =========== ============= ===== ====
+edge strip   M3 + M5 + M7    SRAM column after reserve wires use
+                             (M5 + M7)
+============ =============== =========== ============= ===== ====
+west, 18.25  475 + 340 + 262 319 + 239   1,471         1,084 74%
+east, 18.25  475 + 341 + 263 319 + 239   1,473         1,084 74%
+============ =============== =========== ============= ===== ====
+
+The edge strips are the fullest crossing of the top, and we should read
+their use in the first global route of this floorplan before the strips are
+narrowed.
+
+Channel halves
+^^^^^^^^^^^^^^
+
+Along a channel half the section of the mouth table carries the buses from
+the mouth, 817 wires at the mouth end and none at the far end. Across it,
+at the middle rows where the feeder registers stand, pass the far tile's 839
+pins and the wires that drop from M6 over that tile.
+
+=========== ====================== ============= ===== ====
+half        across (M3 + M5 + M7)  after reserve wires use
+=========== ====================== ============= ===== ====
+C12 west    3,792 + 2,737 + 2,098  7,764         1,049 14%
+C12 east    3,792 + 2,742 + 2,095  7,766         1,049 14%
+C34 west    3,792 + 2,737 + 2,098  7,764         1,049 14%
+C34 east    3,792 + 2,742 + 2,095  7,766         1,049 14%
+=========== ====================== ============= ===== ====
+
+At the pin edges, in the halo rows, all 3,006 M5 tracks are free, against
+839 pins at a pitch of at least 0.144 um.
+
+Tile rows
+^^^^^^^^^
+
+Over a tile the band's wires cross its band-side edge on M6 and turn down
+on M7. The scan wires of the tiles below also cross it on M7 (rows 2 and 3
+carry two tiles' 64, row 4 four tiles' 128).
+
+=== ========= ============= ===== ==== ========= ============= ===== ====
+row M6 across after reserve wires use  M7 across after reserve wires use
+=== ========= ============= ===== ==== ========= ============= ===== ====
+1   977       879           210   24%  2,095     1,886         210   11%
+2   963       867           210   24%  2,095     1,886         274   15%
+3   963       867           210   24%  2,095     1,886         274   15%
+4   976       878           210   24%  2,095     1,886         338   18%
+=== ========= ============= ===== ==== ========= ============= ===== ====
+
+The west tiles have 2,098 M7 tracks, the east ones 2,095.
+
+Layer adjustments
+^^^^^^^^^^^^^^^^^
+
+The global router's adjustment is the share of each gcell edge's tracks that
+it keeps back. We take the router to count the tracks that a grid shape
+covers, while the detailed router needs the wide-metal spacing above, so
+each adjustment is 1 - 0.9 t / g, with t the tracks that are usable and g
+those that the router counts. M2 and M3 keep their present 0.25 for pin
+access in the cell rows, since no crossing above depends on them.
+
+===== ======= ======== ===== ================================
+layer present proposed t / g what the router does not see
+===== ======= ======== ===== ================================
+M4    0.25    0.56     0.49  rail pads across the cell rows
+M5    0.25    0.14     0.96  spacing to the core grid's straps
+M6    0.10    0.13     0.97  spacing to the strap pairs
+M7    0.10    0.11     0.99  spacing to the strap pairs
+===== ======= ======== ===== ================================
+
+With these values the global router sees about 2,100 tracks at each mouth
+for 817 wires and about 870 over each tile for 210, so no crossing should
+overflow. The incremental routes of the slew and fix stages should keep
+only the part that the router does not see (M4 0.51, M5 0.04, M6 0.03
+and M7 0.02), so that the reserve of the first route is free for the nets that
+they route again. Neither setting has been run yet.
+
+M6 straps over the tiles
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The M6 straps over a tile feed its M5 supply pins. Spacing them wider frees
+about 13 tracks for each pair left out. We estimated the cost with a
+resistor model of one tile's area: the M8 straps at a common potential, the
+M7 straps with their via arrays, the M6 straps, a 2-cut V5 (5.9 ohm) at
+each crossing of an M6 strap and a tile supply pin, and the tile's 27 VDD
+pins, which draw the tile's 10.12 mW for IR evenly at 0.7 V. Sheet and cut
+resistances are those of the sign-off command's IR analysis (M5 0.463, M6
+0.38 and M7 0.401 ohm per square). Run 023's sign-off run read 4.2 to
+5.4 mV (at most 0.77%) at the tiles, and the model's increase is added to
+that.
+
+========= =============== =============== ================ ===============
+M6 pitch  M6 tracks over  model drop,     tile pins        with the tile's
+(um)      a tile          M8 to the pins  (estimate)       own 0.24%
+========= =============== =============== ================ ===============
+5.4       963 to 977      0.18%           0.77%            1.01%
+10.8      1,056           0.41%           1.01%            1.25%
+16.2      1,095           0.58%           1.17%            1.41%
+========= =============== =============== ================ ===============
+
+We keep 5.4 um. M6 over a tile is a quarter used, so the tracks that a wider
+pitch frees are not needed, while the drop at the tile pins would rise by
+about a quarter of a percent of the supply. The top's worst drop (1.39% in
+run 023, in the band) does not depend on it.
+
+Longest wire before routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The placement stage buffers nets longer than a set length before routing.
+Long top nets run on M4 to M7. In run 023's sign-off extraction at SS,
+``net23341`` (370.5 um, mostly M5 and M7) has 18.8 ohm and 0.166 fF per um
+with its vias. The platform's layer values give 12.2 ohm and 0.162 fF per
+um for M6 and M7, and the placement estimate uses 32.3 ohm and 0.173 fF
+per um for every wire. A driver's resistance R is the slope of its rising
+transition table divided by ln 9 (LVT Liberty at SS), 1.34 kohm for BUFx4
+and 0.90 kohm for BUFx6f.
+
+For a wire of length L, with r and c per um, driven through R into a load
+C_L, we take the far-end slew as::
+
+    s = s0 + ln 9 (R (c L + C_L) + r L C_L) + 0.9 r c L^2
+
+where s0 is the driver's slew at no load (9 ps for BUFx4, 5 ps for
+BUFx6f). For ``net23341`` (a BUFx3 SLVT at 1.53 kohm into one buffer) this
+gives 608 ps against the sign-off command's 628.4 ps. A repeated stage takes
+t0 + 0.69 Rd (c L + C_in) + r L (0.38 c L + 0.69 C_in), with t0 and Rd from
+the delay table (24.0 ps and 1.85 kohm for BUFx4, 15.2 ps and 1.24 kohm for
+BUFx6f), so the best repeater spacing, where its delay per um is least, is
+L = sqrt((t0 + 0.69 Rd C_in) / (0.38 r c)).
+
+======= ============== ================= ============== ============
+driver  wire           290 ps of slew at best spacing   delay per um
+======= ============== ================= ============== ============
+BUFx4   M4 and M5      234 um            145 um         0.56 ps
+BUFx4   M6 and M7      279 um            182 um         0.48 ps
+BUFx6f  M4 and M5      249 um            117 um         0.43 ps
+BUFx6f  M6 and M7      304 um            148 um         0.37 ps
+======= ============== ================= ============== ============
+
+The length is set on placed Steiner trees, and the top's routed clock
+leaves ran 1.38 times their half perimeter at the median (run 018). We set
+150 um, which routes to about 210 um. That is under the 234 um at which a
+BUFx4 on M4 and M5 reaches 290 ps, and costs about 4% of delay per um
+against the best spacing. Nets
+that the incremental routes take at 2.6 to 10.8 times their half perimeter
+(run 022) are beyond any such length and are left to the layer adjustments.
 
 Clocking
 --------
@@ -358,13 +724,31 @@ from a port or from a register across the die.
   control registers take the registered copy. The group leaves reset one
   cycle after the band, while the stores are still being cleared.
 
-The feeders' result buses meet in the band's result register, up to about
-250 um from the farthest feeder. Each feeder clears its result register in
-the cycle after a beat and throughout reset, so the buses merge with a
-plain OR and the feeders' valid bits drive only the band register's clock
-gate. The group nearer the band ORs the far group's bus into its own, so
-each of C12 and C34 brings one result bus to the band. Run 003 found the
-path from a feeder's valid bit through a masked merge 79.5 ps short at SS.
+Each feeder group's buses pass one register stage at its channel mouth,
+inside the band. A single band register per result bit would lie at least
+286 um from the farther of the four feeders, while a mouth register leaves
+no segment longer than about 145 um. The mouth registers are held in
+``u_mouth0`` to ``u_mouth3``, numbered as the feeder groups (group 0 serves
+tiles 0 and 2 in the west half of C12, group 1 tiles 1 and 3 in the east
+half, groups 2 and 3 the same in C34).
+
+* The operand bus runs from the band's operand register to the four mouth
+  registers and on to each group's feeder registers. A mouth takes only the
+  beats of its own two tiles.
+* Each group's result bus runs from its feeder registers to its mouth
+  register and on to the band's result register. Each feeder and each mouth
+  clears its result register in the cycle after a beat and throughout
+  reset, so the four buses merge in the band with a plain OR, and the valid
+  bits drive only the clock gates. Run 003 found the path from a feeder's
+  valid bit through a masked merge 79.5 ps short at SS.
+* Each mouth registers the core reset once, as the feeder groups do,
+  because its result gate takes the reset into its enable.
+
+The feeders do not chain their results. With the band between the tile
+columns, the two groups of a channel stand on opposite sides of the band and
+both are next to it, so a chain would take one group's bus across the band
+and back. Each group therefore brings its own bus to its own mouth, and the
+band merges four buses.
 
 Each tile port has a budget of 600 ps outside the tile and 370 ps inside it,
 of the 970 ps that remain after setup uncertainty. The outside part covers
@@ -377,18 +761,20 @@ Parameters
 
 All are in ``rtl/gbp_pkg.sv`` and read by the model from there.
 
-=================== ===== =============================================
-name                value meaning
-=================== ===== =============================================
-``CELLS_PER_ROW``   2     FMS cells in the tile's row
-``FMS_STAGES``      4     FMS latency, operand select to usable result
-``RCP_STAGES``      5     reciprocal latency, same definition
-``TILE_LATENCY``    63    first operand beat to change beat, both included
-``TILE_INTERVAL``   48    cycles between messages into one tile
-``SLOT_CYCLES``     6     cycles per scheduler slot
-``SCHED_WINDOW``    16    lookahead window of the scheduler, in edges
-``INFLIGHT_SLOTS``  20    slots from issue to release of a message
-=================== ===== =============================================
+======================== ===== ==================================================
+name                     value meaning
+======================== ===== ==================================================
+``CELLS_PER_ROW``        2     FMS cells in the tile's row
+``FMS_STAGES``           4     FMS latency, operand select to usable result
+``RCP_STAGES``           5     reciprocal latency, same definition
+``TILE_LATENCY``         63    first operand beat to change beat, both included
+``TILE_INTERVAL``        48    cycles between messages into one tile
+``SLOT_CYCLES``          6     cycles per scheduler slot
+``SCHED_WINDOW``         16    lookahead window of the scheduler, in edges
+``INFLIGHT_SLOTS``       20    slots from issue to release of a message
+``OPERAND_MOUTH_STAGES`` 1     registers at each channel mouth on the operand bus
+``RESULT_MOUTH_STAGES``  1     registers at each channel mouth on the result bus
+======================== ===== ==================================================
 
 Model checking
 --------------
@@ -409,3 +795,10 @@ Two Murphi models in ``formal/`` are run by ``make model``.
 
 Both leave out the arithmetic (a change adds one to a counter) and the store
 ports, and neither models resets.
+
+The channel-mouth stages change neither model. The scheduler model counts in
+slots and needs only that a message's writes land before its release. They
+land in the 13th slot after the issue, and the release comes after 20. The
+pipeline model counts from the result's arrival at the band, and the mouth
+stages move the read, the beats and the write together. Both were run again with the mouth stages in the RTL
+(``make model``), with no error in 9,614 and 13,985 states.

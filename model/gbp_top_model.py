@@ -156,6 +156,73 @@ def sweep_intervals(issues, sweeps, slot_cycles):
     return [(first[s] - first[s - 1]) * slot_cycles for s in range(1, sweeps)]
 
 
+# SLOT TIMING
+# Cycles count from the first cycle of a message's issue slot. Beat 0 is the
+# source belief, read from the store in the first cycle of the next slot; the
+# other four beats follow one a cycle. A store read returns its row a cycle
+# later, and every register on the way adds a cycle.
+
+READ_OFFSETS = {'belief': (0,), 'message': (1, 4), 'factor': (2, 3)}
+FIRST_BEAT_STAGE = 2        # destination read to the adder's first beat
+WRITE_AFTER_ADDER = 2       # third beat out of the adder to the belief write
+
+SlotTiming = namedtuple('SlotTiming', 'tile_beat extra late accesses message_write belief_write '
+                                      'inflight_cycles inflight_slots')
+
+
+def slot_timing(package, extra=None):
+    """Store accesses of one message and its in-flight time, as the collector places them.
+
+    The collector adds a result register where the new message would be
+    written in a message-read cycle or the destination read would meet the
+    source read; extra forces that choice for a check of the rule itself.
+    """
+    slot = package['SLOT_CYCLES']
+    source_read = slot
+    band_beat = source_read + 2
+    tile_beat = band_beat + package['OPERAND_MOUTH_STAGES'] + 1
+    change_beat = tile_beat + package['TILE_LATENCY'] - 1
+    message_beat = change_beat - 1
+    collector = message_beat + 1 + package['RESULT_MOUTH_STAGES'] + 1
+
+    if extra is None:
+        extra = 0
+        if (collector - slot) % slot in READ_OFFSETS['message'] or (collector - 1 - slot) % slot == 0:
+            extra = 1
+    message_write = collector + extra
+    destination_read = message_write - 1
+    belief_write = destination_read + FIRST_BEAT_STAGE + package['FMS_STAGES'] + WRITE_AFTER_ADDER
+    late = 1 if (belief_write - slot) % slot == 0 else 0
+    belief_write += late
+
+    accesses = {'belief': [('source read', source_read), ('destination read', destination_read),
+                           ('belief write', belief_write)],
+                'message': [('message read', source_read + offset) for offset in READ_OFFSETS['message']]
+                + [('message write', message_write)],
+                'factor': [('factor read', source_read + offset) for offset in READ_OFFSETS['factor']]}
+
+    # A later message reads its source belief in its own first operand cycle
+    # and the rows of its factor's messages one and four cycles on.
+    inflight_cycles = belief_write - source_read
+    inflight_slots = inflight_cycles // slot + 1
+    inflight_slots = max(inflight_slots, (message_write - source_read - 1) // slot + 1)
+    return SlotTiming(tile_beat, extra, late, accesses, message_write, belief_write, inflight_cycles,
+                      inflight_slots)
+
+
+def store_conflicts(timing, slot_cycles):
+    """Accesses of consecutive messages, one issued every slot, that meet on one store cycle."""
+    conflicts = []
+    for store, accesses in timing.accesses.items():
+        phases = {}
+        for name, cycle in accesses:
+            phase = cycle % slot_cycles
+            if phase in phases:
+                conflicts.append((store, phases[phase], name, phase))
+            phases[phase] = name
+    return conflicts
+
+
 # TOP MODEL
 
 class TopModel:

@@ -385,10 +385,38 @@ def unpack(word, count):
 
 def test_package_parameters():
     parameters = top.read_package()
-    for name, value in (('SLOT_CYCLES', 6), ('NUM_TILES', 8), ('NUM_POSES', 64), ('NUM_FACTORS', 128)):
+    for name, value in (('SLOT_CYCLES', 6), ('NUM_TILES', 8), ('NUM_POSES', 64), ('NUM_FACTORS', 128),
+                        ('OPERAND_MOUTH_STAGES', 1), ('RESULT_MOUTH_STAGES', 1)):
         assert parameters[name] == value
     assert 'SCHED_WINDOW' in parameters and 'INFLIGHT_SLOTS' in parameters
     assert parameters['FP_CANONICAL_NAN'] == CANONICAL_NAN
+
+
+def test_slot_timing():
+    package = top.read_package()
+    slot = package['SLOT_CYCLES']
+    assert package['OPERAND_MOUTH_STAGES'] == 1 and package['RESULT_MOUTH_STAGES'] == 1
+    timing = top.slot_timing(package)
+    assert (timing.tile_beat, timing.message_write, timing.belief_write) == (10, 74, 81)
+    assert timing.extra == 0 and timing.late == 0
+    assert top.store_conflicts(timing, slot) == []
+    assert timing.inflight_cycles == 75 and timing.inflight_slots == 13
+    assert timing.inflight_slots <= package['INFLIGHT_SLOTS']
+    # every tile latency that the requirements allow keeps the slot free of
+    # store conflicts and inside the in-flight time
+    for latency in range(package['TILE_INTERVAL'], 97):
+        timing = top.slot_timing(dict(package, TILE_LATENCY=latency))
+        assert top.store_conflicts(timing, slot) == [], latency
+        assert timing.inflight_slots <= package['INFLIGHT_SLOTS'], latency
+
+
+def test_store_conflicts_found():
+    package = dict(top.read_package(), TILE_LATENCY=62)
+    conflicts = top.store_conflicts(top.slot_timing(package, extra=0), package['SLOT_CYCLES'])
+    assert conflicts == [('belief', 'source read', 'destination read', 0),
+                         ('message', 'message read', 'message write', 1)]
+    assert top.slot_timing(package).extra == 1
+    assert top.store_conflicts(top.slot_timing(package), package['SLOT_CYCLES']) == []
 
 
 def small_factor(scale=1.0):

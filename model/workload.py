@@ -157,8 +157,14 @@ def blocking_reasons(issues, idle_slot, rows, poses, sweeps, window, inflight_sl
 
 
 def sweep_report(workload, sweeps=4, windows=range(1, 33), inflight=(18, 19, 20, 21)):
-    from gbp_top_model import edge_order, read_package, schedule, sweep_intervals
+    from gbp_top_model import edge_order, read_package, schedule, slot_timing, sweep_intervals
     package = read_package()
+    timing = slot_timing(package)
+    print('mouth stages %d operand, %d result: tile beat 0 at cycle %d, message write %d, belief write %d; '
+          'in flight %d cycles from the source read, at least %d slots'
+          % (package['OPERAND_MOUTH_STAGES'], package['RESULT_MOUTH_STAGES'], timing.tile_beat,
+             timing.message_write, timing.belief_write, timing.inflight_cycles, timing.inflight_slots))
+    inflight = sorted(set(inflight) | {timing.inflight_slots})
     poses = [(first, second) for first, second, _ in workload.factors]
     rows = edge_order([1] * len(poses), len(poses))
     degrees = workload.degrees()

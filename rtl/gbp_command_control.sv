@@ -51,16 +51,18 @@ module gbp_command_control
   end
 
   // TILE RESET RELEASE
-  // Tile k leaves reset when the frame is at phase 0 of slot k. The feeder adds
-  // one register, so the tile first samples rst_n high two cycles later and
-  // raises op_ready at phase 3 of slot k, which is where the operand
-  // sequencer puts beat 0 of every message that it sends to tile k.
+  // Tile k leaves reset at phase RELEASE_PHASE of slot k. The feeder adds one
+  // register, so the tile first samples rst_n high two cycles later and
+  // raises op_ready at phase 4 of slot k. That is where beat 0 of every
+  // message for tile k arrives, after the band, mouth and feeder registers.
+  localparam int RELEASE_PHASE = OPERAND_MOUTH_STAGES;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_reset_n <= '0;
     end else begin
       for (int k = 0; k < NUM_TILES; k++) begin
-        if (first_frame_done && frame_slot == 3'(k) && phase == 3'd0) begin
+        if (first_frame_done && frame_slot == 3'(k) && phase == 3'(RELEASE_PHASE)) begin
           tile_reset_n[k] <= 1'b1;
         end
       end

@@ -1,20 +1,17 @@
 // Feeder group: operand and result registers for the two tiles facing it across a channel.
 module gbp_feeder
   import gbp_pkg::*;
-#(
-  parameter int FIRST_TILE = 0,
-  parameter int SECOND_TILE = 2
-) (
+(
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          check_enable,
   input  logic                          scan_en,
 
-  // OPERAND BUS FROM THE BAND
+  // OPERAND BUS FROM THE CHANNEL MOUTH, this group's beats only
   input  logic [ROW_BITS-1:0]           bus_data,
   input  logic                          bus_beat,
   input  logic                          bus_start,
-  input  logic [2:0]                    bus_tile,
+  input  logic                          bus_second,   // beat for the second tile
   input  logic                          bus_dir,
 
   // TILE RESETS FROM THE BAND
@@ -29,8 +26,7 @@ module gbp_feeder
   input  logic [1:0]                    res_valid,
   input  logic [1:0][GAUSSIAN_BITS-1:0] res_data,
 
-  // RESULT BUS TO THE BAND
-  input  logic [GAUSSIAN_BITS-1:0]      result_chain, // group further along the channel
+  // RESULT BUS TO THE CHANNEL MOUTH
   output logic                          result_valid,
   output logic [GAUSSIAN_BITS-1:0]      result_data
 );
@@ -58,30 +54,32 @@ module gbp_feeder
   end
 
   // OPERANDS
-  logic [1:0] addressed;
-  logic       operand_clk;
-
-  assign addressed[0] = bus_tile == 3'(FIRST_TILE);
-  assign addressed[1] = bus_tile == 3'(SECOND_TILE);
+  logic operand_clk;
 
   gbp_clock_gate u_operand_gate (
     .clk      (clk),
-    .rst_n    (1'b1),
-    .enable   (bus_beat && addressed != 2'b00),
+    .rst_n    (local_rst_n),
+    .enable   (bus_beat),
     .scan_en  (scan_en),
     .gated_clk(operand_clk)
   );
 
+  // The tiles take op_dir in every frame, also without op_valid, and it
+  // steers their working-storage word gates, so it must be known from reset.
   always_ff @(posedge operand_clk) begin
     op_data <= bus_data;
-    op_dir <= bus_dir;
+    if (!local_rst_n) begin
+      op_dir <= 1'b0;
+    end else begin
+      op_dir <= bus_dir;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       op_valid <= '0;
     end else begin
-      op_valid <= {2{bus_start}} & addressed;
+      op_valid <= {bus_start && bus_second, bus_start && !bus_second};
     end
   end
 
@@ -89,11 +87,10 @@ module gbp_feeder
   // Slots are 6 cycles apart, so at most one tile of the pair has a result
   // beat in any cycle. The register loads once more after a beat, and
   // throughout reset, so that it holds zero whenever result_valid is low.
-  // The band then merges the four feeders with a plain OR and the valid
-  // bits do not fan out over the 288 bits across the floorplan.
+  // The mouth and the collector then pass and merge the buses without
+  // fanning the valid bits out over the 288 bits.
   logic                     result_clk;
   logic [GAUSSIAN_BITS-1:0] merged;
-  logic [GAUSSIAN_BITS-1:0] result_hold;
 
   assign merged = ({GAUSSIAN_BITS{res_valid[0]}} & res_data[0])
                 | ({GAUSSIAN_BITS{res_valid[1]}} & res_data[1]);
@@ -107,13 +104,8 @@ module gbp_feeder
   );
 
   always_ff @(posedge result_clk) begin
-    result_hold <= merged;
+    result_data <= merged;
   end
-
-  // The group nearer the band merges the far group's results into its own
-  // with a plain OR, so that each channel brings one result bus to the band
-  // and not two.
-  assign result_data = result_hold | result_chain;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
@@ -132,7 +124,7 @@ module gbp_feeder
       end
       assert (res_valid != 2'b11)
         else $error("feeder: both tiles return results in one cycle");
-      assert (result_valid || result_hold == '0)
+      assert (result_valid || result_data == '0)
         else $error("feeder: result bus not cleared between beats");
     end
   end

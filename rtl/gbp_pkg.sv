@@ -14,6 +14,8 @@ package gbp_pkg;
   localparam int SLOT_CYCLES = 6;
   localparam int SCHED_WINDOW = 16;
   localparam int INFLIGHT_SLOTS = 20;
+  localparam int OPERAND_MOUTH_STAGES = 1;  // band operand register to feeder
+  localparam int RESULT_MOUTH_STAGES = 1;   // feeder result register to collector
   localparam int NUM_POSES = 64;
   localparam int NUM_FACTORS = 128;
   localparam int TOP_SCAN_CHAINS = 24;

@@ -16,9 +16,9 @@ module gbp_result_collector
   input  logic [HISTORY-1:0][7:0]       history_row,
   input  logic [HISTORY-1:0][5:0]       history_destination,
 
-  // RESULT BUSES FROM THE FEEDERS
-  input  logic [3:0]                    feeder_valid,
-  input  logic [1:0][GAUSSIAN_BITS-1:0] channel_data, // C12 and C34
+  // RESULT BUSES FROM THE CHANNEL MOUTHS
+  input  logic [3:0]                    mouth_valid,
+  input  logic [3:0][GAUSSIAN_BITS-1:0] mouth_data,
 
   // MESSAGE STORE
   output logic                          message_write,
@@ -48,14 +48,16 @@ module gbp_result_collector
   // RESULT TIMING
   // Offsets count from the first cycle of the issue slot. The sequencer reads
   // the source belief at offset SLOT_CYCLES, and the new message reaches the
-  // band's result register 3 + TILE_LATENCY cycles later. Where that lands on
+  // band's result register 3 + ROUND_TRIP cycles later, the round trip being
+  // the tile latency and the mouth stages on both buses. Where that lands on
   // a message-read phase, or puts the destination read on the source-read
   // phase, one more result register shifts every result access by a cycle.
   // Where the belief write would meet the source read, it waits one cycle and
   // is taken from the fold register.
-  localparam int LATENCY_PHASE = TILE_LATENCY % SLOT_CYCLES;
+  localparam int ROUND_TRIP = OPERAND_MOUTH_STAGES + TILE_LATENCY + RESULT_MOUTH_STAGES;
+  localparam int LATENCY_PHASE = ROUND_TRIP % SLOT_CYCLES;
   localparam int RESULT_EXTRA = (LATENCY_PHASE == 1 || LATENCY_PHASE == 4) ? 1 : 0;
-  localparam int RESULT_DELAY = TILE_LATENCY + RESULT_EXTRA;
+  localparam int RESULT_DELAY = ROUND_TRIP + RESULT_EXTRA;
   localparam int LATE_WRITE = (RESULT_DELAY % SLOT_CYCLES == 2) ? 1 : 0;
 
   localparam int MESSAGE_OFFSET = SLOT_CYCLES + 3 + RESULT_DELAY;
@@ -83,11 +85,10 @@ module gbp_result_collector
   logic [GAUSSIAN_BITS-1:0] result_data;
   logic                     result_clk;
 
-  // Each feeder clears its bus between beats, and the two groups of a
-  // channel are merged in the channel.
-  assign band_data = channel_data[0] | channel_data[1];
+  // Each mouth clears its bus between beats.
+  assign band_data = mouth_data[0] | mouth_data[1] | mouth_data[2] | mouth_data[3];
 
-  assign band_valid = feeder_valid != 4'd0;
+  assign band_valid = mouth_valid != 4'd0;
 
   gbp_clock_gate u_result_gate (
     .clk      (clk),

@@ -159,9 +159,15 @@ module gbp_top
   logic                         dump_belief_read;
   logic [5:0]                   dump_belief_row;
 
+  logic [3:0][ROW_BITS-1:0]     mouth_operand_data;
+  logic [3:0]                   mouth_operand_beat;
+  logic [3:0]                   mouth_operand_start;
+  logic [3:0]                   mouth_operand_second;
+  logic [3:0]                   mouth_operand_dir;
   logic [3:0]                   feeder_valid;
-  logic [1:0][GAUSSIAN_BITS-1:0] chain_data;
-  logic [1:0][GAUSSIAN_BITS-1:0] channel_data;
+  logic [3:0][GAUSSIAN_BITS-1:0] feeder_data;
+  logic [3:0]                   mouth_valid;
+  logic [3:0][GAUSSIAN_BITS-1:0] mouth_data;
   logic [3:0][ROW_BITS-1:0]     feeder_op_data;
   logic [3:0]                   feeder_op_dir;
 
@@ -388,20 +394,116 @@ module gbp_top
     .bus_dir            (bus_dir)
   );
 
-  // FEEDERS AND TILES
-  gbp_feeder #(
+  // CHANNEL MOUTHS
+  // One per feeder group, numbered as the groups, each placed inside the band
+  // where its channel half opens onto it.
+  gbp_channel_mouth #(
     .FIRST_TILE (0),
     .SECOND_TILE(2)
-  ) u_feeder0 (
+  ) u_mouth0 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .check_enable  (check_enable),
+    .scan_en       (scan_en),
+    .bus_data      (bus_data),
+    .bus_beat      (bus_beat),
+    .bus_start     (bus_start),
+    .bus_tile      (bus_tile),
+    .bus_dir       (bus_dir),
+    .operand_data  (mouth_operand_data[0]),
+    .operand_beat  (mouth_operand_beat[0]),
+    .operand_start (mouth_operand_start[0]),
+    .operand_second(mouth_operand_second[0]),
+    .operand_dir   (mouth_operand_dir[0]),
+    .group_valid   (feeder_valid[0]),
+    .group_data    (feeder_data[0]),
+    .result_valid  (mouth_valid[0]),
+    .result_data   (mouth_data[0])
+  );
+
+  gbp_channel_mouth #(
+    .FIRST_TILE (1),
+    .SECOND_TILE(3)
+  ) u_mouth1 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .check_enable  (check_enable),
+    .scan_en       (scan_en),
+    .bus_data      (bus_data),
+    .bus_beat      (bus_beat),
+    .bus_start     (bus_start),
+    .bus_tile      (bus_tile),
+    .bus_dir       (bus_dir),
+    .operand_data  (mouth_operand_data[1]),
+    .operand_beat  (mouth_operand_beat[1]),
+    .operand_start (mouth_operand_start[1]),
+    .operand_second(mouth_operand_second[1]),
+    .operand_dir   (mouth_operand_dir[1]),
+    .group_valid   (feeder_valid[1]),
+    .group_data    (feeder_data[1]),
+    .result_valid  (mouth_valid[1]),
+    .result_data   (mouth_data[1])
+  );
+
+  gbp_channel_mouth #(
+    .FIRST_TILE (4),
+    .SECOND_TILE(6)
+  ) u_mouth2 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .check_enable  (check_enable),
+    .scan_en       (scan_en),
+    .bus_data      (bus_data),
+    .bus_beat      (bus_beat),
+    .bus_start     (bus_start),
+    .bus_tile      (bus_tile),
+    .bus_dir       (bus_dir),
+    .operand_data  (mouth_operand_data[2]),
+    .operand_beat  (mouth_operand_beat[2]),
+    .operand_start (mouth_operand_start[2]),
+    .operand_second(mouth_operand_second[2]),
+    .operand_dir   (mouth_operand_dir[2]),
+    .group_valid   (feeder_valid[2]),
+    .group_data    (feeder_data[2]),
+    .result_valid  (mouth_valid[2]),
+    .result_data   (mouth_data[2])
+  );
+
+  gbp_channel_mouth #(
+    .FIRST_TILE (5),
+    .SECOND_TILE(7)
+  ) u_mouth3 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .check_enable  (check_enable),
+    .scan_en       (scan_en),
+    .bus_data      (bus_data),
+    .bus_beat      (bus_beat),
+    .bus_start     (bus_start),
+    .bus_tile      (bus_tile),
+    .bus_dir       (bus_dir),
+    .operand_data  (mouth_operand_data[3]),
+    .operand_beat  (mouth_operand_beat[3]),
+    .operand_start (mouth_operand_start[3]),
+    .operand_second(mouth_operand_second[3]),
+    .operand_dir   (mouth_operand_dir[3]),
+    .group_valid   (feeder_valid[3]),
+    .group_data    (feeder_data[3]),
+    .result_valid  (mouth_valid[3]),
+    .result_data   (mouth_data[3])
+  );
+
+  // FEEDERS AND TILES
+  gbp_feeder u_feeder0 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .check_enable   (check_enable),
     .scan_en        (scan_en),
-    .bus_data       (bus_data),
-    .bus_beat       (bus_beat),
-    .bus_start      (bus_start),
-    .bus_tile       (bus_tile),
-    .bus_dir        (bus_dir),
+    .bus_data       (mouth_operand_data[0]),
+    .bus_beat       (mouth_operand_beat[0]),
+    .bus_start      (mouth_operand_start[0]),
+    .bus_second     (mouth_operand_second[0]),
+    .bus_dir        (mouth_operand_dir[0]),
     .tile_reset_in_n({tile_reset_n[2], tile_reset_n[0]}),
     .tile_rst_n     ({tile_rst_n[2], tile_rst_n[0]}),
     .op_ready       ({op_ready[2], op_ready[0]}),
@@ -410,9 +512,8 @@ module gbp_top
     .op_data        (feeder_op_data[0]),
     .res_valid      ({res_valid[2], res_valid[0]}),
     .res_data       ({res_data[2], res_data[0]}),
-    .result_chain   (chain_data[0]),
     .result_valid   (feeder_valid[0]),
-    .result_data    (channel_data[0])
+    .result_data    (feeder_data[0])
   );
 
   assign op_data[0] = feeder_op_data[0];
@@ -420,19 +521,16 @@ module gbp_top
   assign op_dir[0] = feeder_op_dir[0];
   assign op_dir[2] = feeder_op_dir[0];
 
-  gbp_feeder #(
-    .FIRST_TILE (1),
-    .SECOND_TILE(3)
-  ) u_feeder1 (
+  gbp_feeder u_feeder1 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .check_enable   (check_enable),
     .scan_en        (scan_en),
-    .bus_data       (bus_data),
-    .bus_beat       (bus_beat),
-    .bus_start      (bus_start),
-    .bus_tile       (bus_tile),
-    .bus_dir        (bus_dir),
+    .bus_data       (mouth_operand_data[1]),
+    .bus_beat       (mouth_operand_beat[1]),
+    .bus_start      (mouth_operand_start[1]),
+    .bus_second     (mouth_operand_second[1]),
+    .bus_dir        (mouth_operand_dir[1]),
     .tile_reset_in_n({tile_reset_n[3], tile_reset_n[1]}),
     .tile_rst_n     ({tile_rst_n[3], tile_rst_n[1]}),
     .op_ready       ({op_ready[3], op_ready[1]}),
@@ -441,9 +539,8 @@ module gbp_top
     .op_data        (feeder_op_data[1]),
     .res_valid      ({res_valid[3], res_valid[1]}),
     .res_data       ({res_data[3], res_data[1]}),
-    .result_chain   ('0),
     .result_valid   (feeder_valid[1]),
-    .result_data    (chain_data[0])
+    .result_data    (feeder_data[1])
   );
 
   assign op_data[1] = feeder_op_data[1];
@@ -451,19 +548,16 @@ module gbp_top
   assign op_dir[1] = feeder_op_dir[1];
   assign op_dir[3] = feeder_op_dir[1];
 
-  gbp_feeder #(
-    .FIRST_TILE (4),
-    .SECOND_TILE(6)
-  ) u_feeder2 (
+  gbp_feeder u_feeder2 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .check_enable   (check_enable),
     .scan_en        (scan_en),
-    .bus_data       (bus_data),
-    .bus_beat       (bus_beat),
-    .bus_start      (bus_start),
-    .bus_tile       (bus_tile),
-    .bus_dir        (bus_dir),
+    .bus_data       (mouth_operand_data[2]),
+    .bus_beat       (mouth_operand_beat[2]),
+    .bus_start      (mouth_operand_start[2]),
+    .bus_second     (mouth_operand_second[2]),
+    .bus_dir        (mouth_operand_dir[2]),
     .tile_reset_in_n({tile_reset_n[6], tile_reset_n[4]}),
     .tile_rst_n     ({tile_rst_n[6], tile_rst_n[4]}),
     .op_ready       ({op_ready[6], op_ready[4]}),
@@ -472,9 +566,8 @@ module gbp_top
     .op_data        (feeder_op_data[2]),
     .res_valid      ({res_valid[6], res_valid[4]}),
     .res_data       ({res_data[6], res_data[4]}),
-    .result_chain   (chain_data[1]),
     .result_valid   (feeder_valid[2]),
-    .result_data    (channel_data[1])
+    .result_data    (feeder_data[2])
   );
 
   assign op_data[4] = feeder_op_data[2];
@@ -482,19 +575,16 @@ module gbp_top
   assign op_dir[4] = feeder_op_dir[2];
   assign op_dir[6] = feeder_op_dir[2];
 
-  gbp_feeder #(
-    .FIRST_TILE (5),
-    .SECOND_TILE(7)
-  ) u_feeder3 (
+  gbp_feeder u_feeder3 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .check_enable   (check_enable),
     .scan_en        (scan_en),
-    .bus_data       (bus_data),
-    .bus_beat       (bus_beat),
-    .bus_start      (bus_start),
-    .bus_tile       (bus_tile),
-    .bus_dir        (bus_dir),
+    .bus_data       (mouth_operand_data[3]),
+    .bus_beat       (mouth_operand_beat[3]),
+    .bus_start      (mouth_operand_start[3]),
+    .bus_second     (mouth_operand_second[3]),
+    .bus_dir        (mouth_operand_dir[3]),
     .tile_reset_in_n({tile_reset_n[7], tile_reset_n[5]}),
     .tile_rst_n     ({tile_rst_n[7], tile_rst_n[5]}),
     .op_ready       ({op_ready[7], op_ready[5]}),
@@ -503,9 +593,8 @@ module gbp_top
     .op_data        (feeder_op_data[3]),
     .res_valid      ({res_valid[7], res_valid[5]}),
     .res_data       ({res_data[7], res_data[5]}),
-    .result_chain   ('0),
     .result_valid   (feeder_valid[3]),
-    .result_data    (chain_data[1])
+    .result_data    (feeder_data[3])
   );
 
   assign op_data[5] = feeder_op_data[3];
@@ -636,8 +725,8 @@ module gbp_top
     .history_valid      (history_valid),
     .history_row        (history_row),
     .history_destination(history_destination),
-    .feeder_valid       (feeder_valid),
-    .channel_data       (channel_data),
+    .mouth_valid        (mouth_valid),
+    .mouth_data         (mouth_data),
     .message_write      (collector_message_write),
     .message_row        (collector_message_row),
     .message_data       (collector_message_data),

@@ -20,14 +20,18 @@ LEVELS = {
 BENCH_DIR = pathlib.Path("tests/reset")
 SUPPORT = [BENCH_DIR / "reset_check_pkg.sv", BENCH_DIR / "ICGx1_ASAP7_75t_R.sv"]
 
-# Clock gates that may capture an unknown enable after reset: those of the
-# tile's working-storage words, whose registers hold data and have no reset.
-# The tile's direction register takes op_dir in every frame, also in a frame
-# without op_valid, where op_dir may be unknown, and it steers the word loads
-# in slots 3 and 4. The tile's testbench shows that no such capture reaches a
-# result beat of a message with known operands. A capture at any other gate
-# fails the check.
-DATA_GATES = re.compile(r"\.u_schedule\.g_word\[\d+\]\.u_word\.u_gate\.u_icg$")
+# Clock gates that may capture an unknown enable after reset, by level. On
+# the tile alone these are the working-storage word gates, whose registers
+# hold data and have no reset: the tile's direction register takes op_dir in
+# every frame, also in a frame without op_valid, where its testbench leaves
+# op_dir unknown, and it steers the word loads in slots 3 and 4. The tile's
+# testbench shows that no such capture reaches a result beat of a message
+# with known operands. At the top the feeders' op_dir is reset, so no gate
+# may capture an unknown enable.
+DATA_GATES = {
+    "gbp_tile": re.compile(r"\.u_schedule\.g_word\[\d+\]\.u_word\.u_gate\.u_icg$"),
+    "gbp_top": re.compile(r"(?!)"),
+}
 GATE_LINE = re.compile(r"^unknown enable: (\S+), (\d+) captures, first at ([\d.]+) ns$")
 TOTAL_LINE = re.compile(r"^(\d+) clock-gate captures of an unknown enable after the resets?$")
 
@@ -159,8 +163,8 @@ def run_level(level, args, lengths):
     totals = [int(match.group(1)) for match in map(TOTAL_LINE.match, lines) if match]
     if len(totals) != 1 or totals[0] != sum(count for _, count, _ in gates):
         fail(f"{level}: the per-gate captures in {log} do not add up to the testbench's total")
-    data = [gate for gate in gates if DATA_GATES.search(gate[0])]
-    other = [gate for gate in gates if not DATA_GATES.search(gate[0])]
+    data = [gate for gate in gates if DATA_GATES[level].search(gate[0])]
+    other = [gate for gate in gates if not DATA_GATES[level].search(gate[0])]
     if data:
         first = min(data, key=lambda gate: gate[2])
         print(f"  {sum(gate[1] for gate in data)} captures at {len(data)} working-storage word gates, "

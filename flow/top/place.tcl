@@ -1,8 +1,9 @@
 source flow/common/open.tcl
 estimate_parasitics -placement
 
-# FEEDER REGISTERS
-# The floorplan fixed them at their tile pins for global placement. Repair
+# FEEDER AND MOUTH REGISTERS
+# The floorplan fixed them for global placement, the feeder registers at
+# their tile pins and the mouth registers at their channel mouths. Repair
 # may resize them and legalisation move them.
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -52,7 +53,7 @@ foreach term [$block getBTerms] {
 # functional constraints' hold on it is lifted for this repair only; the
 # test pin is static, and no timing repair runs without it.
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports scan_mode]
 
 # TIMING REPAIR
@@ -98,6 +99,32 @@ foreach number {0 1 2 3} {
   }
   puts [format "place: u_feeder%d has %d of %d cells in the channel between u_tile%d and u_tile%d" \
     $number $inside $cells $first [expr {$first + 2}]]
+}
+
+# MOUTH REGISTERS
+# Each mouth's registers should stay in the band's edge strip at the end
+# of its channel. Those that legalisation left within 20 um of the mouth
+# are counted.
+foreach number {0 1 2 3} {
+  set first [expr {$number / 2 * 4 + $number % 2}]
+  set south [[$block findInst u_tile$first] getBBox]
+  set north [[$block findInst u_tile[expr {$first + 2}]] getBBox]
+  set mouth_x [expr {$number % 2 ? [$south xMin] : [$south xMax]}]
+  set mouth_y [expr {([$south yMax] + [$north yMin]) / 2}]
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set registers 0
+  set near 0
+  foreach inst [$block getInsts] {
+    if {![string match "u_mouth$number.*" [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    incr registers
+    lassign [$inst getLocation] x y
+    if {abs($x - $mouth_x) <= $reach && abs($y - $mouth_y) <= $reach} {
+      incr near
+    }
+  }
+  puts [format "place: u_mouth%d has %d of %d registers within 20 um of its mouth" $number $near $registers]
 }
 
 write_db $::env(STAGE_DIR)/place.odb

@@ -38,11 +38,11 @@ RC_FILE :=
 # SYNTHESIS
 # The top's paths cross channels and the store band, so ABC maps for
 # 800 ps and leaves 200 ps for wires. Every flop maps to DFFHQN, which has a
-# scan twin. Each feeder group stays one module, so that the floorplan finds
-# its cells by instance name.
+# scan twin. Each feeder group and channel mouth stays one module, so that
+# the floorplan finds its cells by instance name.
 SYNTH_VARS := SYNTH_VT SYNTH_KEEP SYNTH_ARGS SYNTH_ABC SYNTH_DONT_USE SYNTH_DELAY_PS
 SYNTH_VT := LVT RVT
-SYNTH_KEEP := gbp_feeder
+SYNTH_KEEP := gbp_feeder gbp_channel_mouth
 SYNTH_ARGS :=
 SYNTH_ABC := flow/common/synth.abc
 SYNTH_DELAY_PS := 800
@@ -58,7 +58,9 @@ SCAN_MAX_FLOPS := 700
 SCAN_NOT_LAST := _sync\.stage\W*0\W
 
 # FLOORPLAN
-FLOORPLAN_VARS :=
+# Only a trial on a netlist without the channel mouths' registers sets 1.
+FLOORPLAN_VARS := ALLOW_NO_MOUTH_REGISTERS
+ALLOW_NO_MOUTH_REGISTERS := 0
 
 # POWER GRID
 # No M6 strap comes nearer than this to a tile's pin edge.
@@ -71,9 +73,14 @@ PLACE_DENSITY := 0.60
 DONT_USE := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
 
 # PLACEMENT REPAIR
-PLACE_VARS := SETUP_MARGIN HOLD_MARGIN DONT_USE
+# Nets longer than MAX_WIRE_LENGTH um are buffered before routing. A BUFx4
+# at SS reaches 290 ps of slew at about 234 um of M4 and M5 wire, and
+# routed nets run up to 1.4 times their placed length (the specification's
+# routing resources).
+PLACE_VARS := SETUP_MARGIN HOLD_MARGIN DONT_USE MAX_WIRE_LENGTH
 SETUP_MARGIN := 20
 HOLD_MARGIN := 10
+MAX_WIRE_LENGTH := 150
 
 # CLOCK TREE
 # Both clocks' trees run on M4 to M6. The x16 root drives the core clock's
