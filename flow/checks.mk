@@ -1,10 +1,10 @@
 # PROJECT CHECKS
 FLOW_HOME ?= /opt/orfs/flow
-CHECK_BUILD ?= build/checks
+CHECK_BUILD ?= $(BUILD)/checks
 
 .PHONY: checks check-reset check-scan check-scan-top check-stage-balance check-vt check-flat-timing
 
-checks: check-reset check-scan check-scan-top check-stage-balance check-vt check-flat-timing
+checks: check-reset check-scan check-scan-top check-stage-balance check-vt check-flat-timing check-abstract check-pin-list check-liberty
 
 # RESET
 CHECK_RESET_LEVELS ?= gbp_tile gbp_top
@@ -86,4 +86,43 @@ check-flat-timing:
 	    status=1; \
 	  fi; \
 	done; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# Each level's views against its own final database, netlist and SPEF, for
+# the levels in VIEW_LEVELS. The timing views are compared, one corner a
+# session, with the netlist timed as the views were written, and a
+# difference over VIEW_BOUND_PS fails.
+VIEW_LEVELS ?= gbp_tile gbp_top
+VIEW_CORNERS ?= slow typical fast
+VIEW_BOUND_PS ?= 5
+VIEW_LOAD_FF ?= 4
+VIEW_TIMEOUT ?= 3600
+VIEW_MACROS_gbp_top ?= $(foreach sram,fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib) \
+  $(BUILD)/gbp_tile/views/gbp_tile_CORNER.lib
+VIEW_BRIDGE_gbp_top ?= flow/top/bridge_bus.csv
+
+.PHONY: check-abstract check-liberty check-pin-list
+
+check-abstract:
+	@status=0; \
+	$(foreach level,$(VIEW_LEVELS),openroad -python -no_splash -exit scripts/check_abstract.py \
+	  $(BUILD)/$(level)/final/final.odb $(BUILD)/$(level)/views/$(level).lef || status=1;) \
+	exit $$status
+
+check-liberty:
+	@status=0; \
+	$(foreach level,$(VIEW_LEVELS),FLOW_HOME=$(FLOW_HOME) python3 scripts/check_liberty.py $(level) \
+	  --views $(BUILD)/$(level)/views --netlist $(BUILD)/$(level)/final/final.v \
+	  --spef $(BUILD)/$(level)/final/final.spef --sdc constraints/$(level)_func.sdc \
+	  $(if $(VIEW_MACROS_$(level)),--macros $(VIEW_MACROS_$(level))) --corners $(VIEW_CORNERS) \
+	  --bound $(VIEW_BOUND_PS) --load $(VIEW_LOAD_FF) --timeout $(VIEW_TIMEOUT) \
+	  --log $(CHECK_BUILD)/liberty || status=1;) \
+	exit $$status
+
+check-pin-list:
+	@status=0; \
+	$(foreach level,$(VIEW_LEVELS),openroad -python -no_splash -exit scripts/check_pin_list.py \
+	  $(BUILD)/$(level)/final/final.odb $(BUILD)/$(level)/views/$(level)_pins.csv \
+	  $(if $(VIEW_BRIDGE_$(level)),--bridge $(VIEW_BRIDGE_$(level))) || status=1;) \
 	exit $$status
