@@ -43,5 +43,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 021 tile  sign-off run       +16.4  0       +8.6   0        0   5,971    021_tile_slew_sides
 022 top   sign-off run       -137.0 -1766   -11.2  578      0   108,617  022_top_leaf_rework
 023 top   sign-off run       -192.7 -1438   -5.9   578      0   108,627  023_top_fix
+024 top   trial global route +19.3  0       +8.9   302      n/a n/a      024_top_floorplan_band
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 
