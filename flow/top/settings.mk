@@ -196,16 +196,16 @@ SWAP_HOLD_MARGIN := 10
 # LAST REPAIR ON EXTRACTED WIRES
 # The endpoints that fail after the swaps are sized and buffered on the
 # swapped database's extraction, and only the changed nets are routed
-# again (flow/common/fix.tcl). The setup margin stands for the sign-off
-# command's extraction, which read the tile 12.6 ps worse than the flow's
-# for setup (run 008). Hold read within 0.4 ps of the flow's at FF (run
-# 021), and a margin of 15 ps on run 022's top took about 2,500 hold buffers
-# for 2,569 endpoints, so the hold margin is small.
+# again (flow/common/fix.tcl). With the extraction read at every corner,
+# register paths read as at sign-off, and the top's port paths within
+# 9.1 ps at SS and 7.7 ps at FF (run 023's database), since the flow takes
+# one reference register for the port budgets at both corners and the
+# sign-off command one for each. The margins cover that residual.
 FIX_VARS := FIX_SKIP FIX_SLEW_MARGIN FIX_SETUP_MARGIN FIX_HOLD_MARGIN
 FIX_SKIP := 0
 FIX_SLEW_MARGIN := 0
 FIX_SETUP_MARGIN := 20
-FIX_HOLD_MARGIN := 5
+FIX_HOLD_MARGIN := 10
 
 # FILL
 # Each threshold flavour has its own implant layer, so fill and decaps
