@@ -136,8 +136,10 @@ stage = "layout"
 reason = "the top's flops become scan flops and its chains are stitched after placement"
 
 # POWER
-# The SRAMs' views carry no power, so each active macro counts with the
-# specification's figure. Each tile counts with its own run's power.
+# Each active macro counts with the specification's figure, which the
+# command adds to the little internal power of the SRAMs' views (run 023
+# loaded each 256x128 macro with 5.3 to 5.4 mW), so the drop is slightly
+# overstated. Each tile counts with its own run's power.
 [power]
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_64x256 = 2.0
