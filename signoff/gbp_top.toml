@@ -137,8 +137,8 @@ reason = "the top's flops become scan flops and its chains are stitched after pl
 
 # POWER
 # Each active macro counts with the specification's figure, which the
-# command adds to the little internal power of the SRAMs' views (run 023
-# loaded each 256x128 macro with 5.3 to 5.4 mW), so the drop is slightly
+# command adds to the internal power of the SRAMs' views (run 023
+# loaded each 256x128 macro with 5.3 to 5.4 mW), so the drop is
 # overstated. Each tile counts with its own run's power.
 [power]
 macro_mw.fakeram_256x128 = 2.5
