@@ -91,7 +91,8 @@
       "+test=core_reset_read",
       "+test=reg_reset_write +seed=7",
       "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_ports +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,7 +45,8 @@ Serious findings
      - The handshake state on both sides belongs to the register port's
        reset. A core reset only holds off new accesses.
      - Top bench run ``test=core_reset_read``: ``rst_core_n`` asserted in
-       each of 28 core cycles of a read handshake.
+       each of 28 core cycles of a read handshake. Run ``test=reset_ports``
+       asserts it in each of 28 core cycles of a write.
    * - DR-4
      - ``rst_reg_n`` clears the request flop after the core has started a
        sweep, and a master still holding ``reg_req`` starts it again.
@@ -53,7 +54,9 @@ Serious findings
        port, and a start while busy is ignored.
      - Top bench run ``test=reg_reset_write``: ``rst_reg_n`` asserted in each
        register cycle of a write handshake, then an access in the first cycle
-       after release.
+       after release. Run ``test=reset_ports`` asserts it in each register
+       cycle of a read, during a factor record and during a sweep, with a
+       factor beat and a register request in the first cycle after release.
    * - DR-5
      - After a core reset in mid-record the next beats are counted from the
        wrong place, and a cut dump followed by a full one reaches the sink as
@@ -193,8 +196,10 @@ Minor findings
        make ``fac_ready`` or ``bel_valid`` metastable.
      - Both edges of each reset pass its synchroniser, and the minimum length
        includes it.
-     - Top bench run ``test=reset_min``: resets at the minimum length, alone
-       and together, from a random start state.
+     - Top bench runs ``test=reset_min`` (both resets together at their
+       minimum length from a random start state) and ``test=reset_ports``
+       (the core reset alone from a random start state, then the
+       register-port reset alone while the stores clear).
    * - DR-14
      - A held start and a waiting record are released in the same cycle.
      - The interface document states that the record goes first.

@@ -965,3 +965,40 @@ land in the 13th slot after the issue, and the release comes after 20. The
 pipeline model counts from the result's arrival at the band, and the mouth
 stages move the read, the beats and the write together. Both were run again with the mouth stages in the RTL
 (``make model``), with no error in 9,614 and 13,985 states.
+
+Verification of the resets
+--------------------------
+
+The top bench checks the resets at the ports against the interface
+document (Clocks and resets). Every reset in these runs is held for exactly
+its minimum low time.
+
+* In every run, ``fac_ready`` and ``bel_valid`` must be low from the fourth
+  core cycle of a core reset to the fourth after its release, and
+  ``reg_ack`` from the fourth register cycle of a register-port reset to the
+  fourth after its release. A belief beat with no dump requested fails the
+  run at any time.
+* The end of the clearing is seen at the port as the first cycle with
+  ``fac_ready`` high. A register access that waited on a core reset must be
+  acknowledged no more than four register cycles after it, which is the
+  time that the acknowledge takes to cross. The interface document gives no
+  latency for the handshake, so this allowance is the bench's own.
+
+=================== ========================================== ============================================
+run                 resets                                     checked at the ports
+=================== ========================================== ============================================
+``core_cuts``       core, in a factor record, a sweep, a dump  later records, sweeps and dumps against the
+                                                               model; a cut dump ends without ``bel_last``
+``core_reset_read`` core, in each core cycle of a read         the read gives its data or the reset value;
+                                                               first request and beat after the release
+``reg_reset_write`` register port, in each register cycle of   the write takes effect once or not at all;
+                    a write and a start, and during a dump     the dump completes unchanged
+``reset_min``       both together from a random start, and in  reset values, a cleared dump, and the read's
+                    each core cycle of a read                  data or the reset value
+``reset_ports``     core alone, then register port alone, from reset values and a cleared dump; records and
+                    a random start; register port in a record, sweeps unchanged; a beat taken in the first
+                    a sweep and each cycle of a read; core in  cycle after a register-port reset; the write
+                    each core cycle of a write                 performed before the reset is cleared
+=================== ========================================== ============================================
+
+Both resets together in each cycle of a write are not run.

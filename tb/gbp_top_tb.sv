@@ -20,6 +20,7 @@ module gbp_top_tb;
   localparam int INIT_CYCLES = 300;
   localparam int SYNC_STAGES = 3;
   localparam int ACK_LIMIT = 200;             // register cycles, longer than a core reset and its clearing
+  localparam int CROSSING_CYCLES = 20;        // core cycles, four register cycles for a request or acknowledge to cross
   localparam int ERROR_LIMIT = 20;
 
   // SCENARIO FILES
@@ -198,6 +199,7 @@ module gbp_top_tb;
   int     stream_gap_percent = 0;
   longint beats_accepted = 0;
   longint last_beat_cycle = -1;
+  longint offer_cycle = -1;
 
   task automatic push_beat(input logic [STREAM_BITS-1:0] data, input int delay = 0);
     beat_queue.push_back(data);
@@ -220,6 +222,7 @@ module gbp_top_tb;
         head_delay--;
       end else if (stream_gap_percent == 0 || $urandom_range(0, 99) >= stream_gap_percent) begin
         offering = 1;
+        offer_cycle = core_cycle;
       end
     end
     fac_valid = offering;
@@ -329,6 +332,7 @@ module gbp_top_tb;
   longint core_quiet_from = -1;   // outputs show the reset from this cycle
   longint core_quiet_to = -1;
   longint core_release_cycle = -1;
+  longint first_ready_cycle = -1; // first fac_ready after the release, once the stores are cleared
 
   // Asserted at a drive point of clk_core and held for exactly length cycles.
   task automatic core_reset(input int length = CORE_RESET_CYCLES);
@@ -346,6 +350,7 @@ module gbp_top_tb;
     #(period_ns * 0.3);
     rst_core_n = 1'b1;
     core_release_cycle = core_cycle;
+    first_ready_cycle = -1;
     core_quiet_to = core_cycle + SYNC_STAGES + 1;
   endtask
 
@@ -357,6 +362,10 @@ module gbp_top_tb;
 
   task automatic core_monitor();
     bit quiet = checks_on && core_cycle >= core_quiet_from && core_cycle <= core_quiet_to;
+
+    if (core_release_cycle >= 0 && first_ready_cycle < 0 && core_cycle > core_release_cycle && fac_ready === 1'b1) begin
+      first_ready_cycle = core_cycle;
+    end
 
     if (quiet) begin
       if (fac_ready !== 1'b0) fail("fac_ready high during a core reset");
@@ -495,6 +504,7 @@ module gbp_top_tb;
     end
     read_data = reg_rdata;
     ack_core_cycle = core_cycle;
+    check_clearing();
     if (!write) begin
       last_read_data = reg_rdata;
       last_read_known = 1;
@@ -523,6 +533,19 @@ module gbp_top_tb;
     ack_fall_reg_cycle = reg_cycle;
     master_active = 0;
     if (!write) reads_done++;
+  endtask
+
+  // A request that waited on a core reset completes once the stores are
+  // cleared, when fac_ready rises too, so its acknowledge may trail the first
+  // fac_ready only by the time it takes to cross.
+  task automatic check_clearing();
+    bit waited = ack_core_cycle - request_core_cycle > 2 * CROSSING_CYCLES;
+    bit during_clearing = request_core_cycle <= core_release_cycle + SYNC_STAGES + INIT_CYCLES;
+    if (!checks_on || !waited || !during_clearing || ack_core_cycle <= core_release_cycle) return;
+    if (first_ready_cycle >= 0 && first_ready_cycle < ack_core_cycle - CROSSING_CYCLES) begin
+      fail($sformatf("fac_ready rose in core cycle %0d, but a register access that waited on the core reset released in %0d was acknowledged only in %0d",
+                     first_ready_cycle, core_release_cycle, ack_core_cycle));
+    end
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
@@ -968,6 +991,7 @@ module gbp_top_tb;
         core_quiet_from = SYNC_STAGES + 1;
         rst_core_n = 1'b1;
         core_release_cycle = core_cycle;
+        first_ready_cycle = -1;
         core_quiet_to = core_cycle + SYNC_STAGES + 1;
       end
       begin
@@ -981,6 +1005,28 @@ module gbp_top_tb;
     join
     checks_on = 1;
     wait_init("after power-up");
+  endtask
+
+  // The core reset alone from the start state, then the register-port reset
+  // alone while the stores clear. The register side runs from its start state
+  // until its own reset, so its checks begin with that reset.
+  task automatic power_up_in_turn();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b1;
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    #(period_ns * 0.3);
+    core_quiet_from = SYNC_STAGES + 1;
+    rst_core_n = 1'b1;
+    core_release_cycle = core_cycle;
+    first_ready_cycle = -1;
+    core_quiet_to = core_cycle + SYNC_STAGES + 1;
+    @(posedge clk_reg);
+    #(reg_period_ns * 0.3);
+    checks_on = 1;
+    reg_reset_now(REG_RESET_CYCLES);
+    $display("core reset released in core cycle %0d, register-port reset released in core cycle %0d", core_release_cycle,
+             core_cycle);
+    wait_init("after the core reset and then the register-port reset");
   endtask
 
   task automatic reset_all();
@@ -1324,6 +1370,177 @@ module gbp_top_tb;
     play_scenario("prior");
   endtask
 
+  task automatic expect_reset_values(input string when);
+    reg_expect(ADDRESS_ID, ID_VALUE, {"ID ", when});
+    reg_expect(ADDRESS_CTRL, 32'h0, {"CTRL ", when});
+    reg_expect(ADDRESS_SWEEPS, 32'h1, {"SWEEPS ", when});
+    reg_expect(ADDRESS_STATUS, 32'h1, {"STATUS ", when});
+    reg_expect(ADDRESS_SWEEP_CYCLES, 32'h0, {"SWEEP_CYCLES ", when});
+    reg_expect(ADDRESS_SWEEPS_DONE, 32'h0, {"SWEEPS_DONE ", when});
+    reg_expect(ADDRESS_RECORDS, 32'h0, {"RECORDS ", when});
+    arm_dump(ZERO_DUMP);
+    reg_write(ADDRESS_CTRL, 32'h2);
+    wait_idle();
+    wait_dump_done(2000);
+  endtask
+
+  // Register-port reset alone in mid-traffic and in every register cycle of
+  // a read, core reset in every core cycle of a write, and an access in the
+  // first cycle after each.
+  task automatic test_reset_ports();
+    logic [31:0] data;
+    longint span;
+    longint asserted;
+    longint write_request;
+    longint write_ack;
+    longint released;
+    longint first_offer;
+    int start_index;
+    int cleared = 0;
+    int written = 0;
+    int abandoned = 0;
+    int completed = 0;
+
+    expect_reset_values("after both resets in turn");
+
+    // register-port reset during a factor record
+    load_scenario("chain");
+    push_beat(event_mem[0][STREAM_BITS-1:0]);
+    push_beat(event_mem[1][STREAM_BITS-1:0]);
+    wait_stream_empty();
+    fork
+      reg_reset();
+      begin
+        wait (rst_reg_n === 1'b0);
+        core_cycles(2 * SYNC_STAGES);
+        push_beat(event_mem[2][STREAM_BITS-1:0]);
+        wait_stream_empty();
+        if (rst_reg_n !== 1'b0 || last_beat_cycle != offer_cycle) begin
+          fail($sformatf("beat 2 of a record offered in cycle %0d during a register-port reset was taken in %0d",
+                         offer_cycle, last_beat_cycle));
+        end
+        wait (rst_reg_n === 1'b1);
+        released = core_cycle;
+        push_beat(event_mem[3][STREAM_BITS-1:0]);
+        wait_stream_empty();
+        if (offer_cycle != released + 1 || last_beat_cycle != offer_cycle) begin
+          fail($sformatf("beat 3 offered in cycle %0d, the first after a register-port reset, was taken in %0d",
+                         offer_cycle, last_beat_cycle));
+        end
+      end
+    join
+    reg_read(ADDRESS_STATUS, data);
+    if (access_abandoned || data[0] !== 1'b1 || data[3:2] !== 2'b00) begin
+      fail($sformatf("STATUS %08h read in the first register cycle after a register-port reset", data));
+    end
+    play(4, event_count - 1);
+    finish_scenario();
+    $display("register-port reset during a factor record: beats taken during it and in the first cycle after it");
+    reset_all();
+
+    // register-port reset during a sweep
+    load_scenario("chain");
+    start_index = find_event(OP_WRITE, ADDRESS_CTRL, 32'h1, 0);
+    play(0, start_index);
+    core_cycles($urandom_range(10, 120));
+    $display("register-port reset %0d core cycles after the start was acknowledged", core_cycle - ack_core_cycle);
+    if (fac_ready !== 1'b0) fail("the sweeps had ended before the register-port reset");
+    reg_reset();
+    play(start_index + 1, event_count - 1);
+    finish_scenario();
+
+    // register-port reset in every register cycle of a read
+    reg_read(ADDRESS_ID, data);
+    span = ack_fall_reg_cycle - request_reg_cycle;
+    $display("read handshake: %0d register cycles", span);
+    cut_address = ADDRESS_SWEEPS;
+    cut_data = 32'h7777;
+    for (int k = 0; k <= span + 1; k++) begin
+      logic [31:0] value = 32'h0000_0400 + k;
+      reg_write(ADDRESS_SWEEPS, value);
+      fork
+        reg_read(ADDRESS_SWEEPS, data);
+        begin
+          wait (master_active);
+          at_reg_cycle(request_reg_cycle + k, 0.3);
+          reg_reset_now(REG_RESET_CYCLES);
+        end
+      join
+      if (access_abandoned) begin
+        abandoned++;
+      end else begin
+        completed++;
+        if (data !== value) fail($sformatf("read of SWEEPS completed before a register-port reset gave %08h, expected %08h",
+                                           data, value));
+      end
+      reg_read(ADDRESS_SWEEPS, data);
+      if (access_abandoned) fail("read raised in the first cycle after a register-port reset was lost");
+      if (data !== value) fail($sformatf("SWEEPS %08h after a register-port reset at register cycle %0d of a read, expected %08h",
+                                         data, k, value));
+      reg_expect(ADDRESS_STATUS, 32'h1, "STATUS after a register-port reset during a read");
+    end
+    if (abandoned == 0 || completed == 0) begin
+      fail($sformatf("the offsets did not span the read (%0d abandoned, %0d completed)", abandoned, completed));
+    end
+
+    // core reset in every core cycle of a write
+    reg_write(ADDRESS_SWEEPS, 32'h0000_0042);
+    span = ack_fall_core_cycle - request_core_cycle;
+    $display("write handshake: %0d core cycles", span);
+    for (int k = 0; k <= span + 2; k++) begin
+      logic [31:0] value = 32'h0000_0500 + k;
+      fork
+        reg_write(ADDRESS_SWEEPS, value);
+        begin
+          wait (master_active);
+          at_core_cycle(request_core_cycle + k, 0.3);
+          asserted = core_cycle;
+          core_reset_now(CORE_RESET_CYCLES);
+        end
+      join
+      write_request = request_core_cycle;
+      write_ack = ack_core_cycle;
+      wait_init("first access after a core reset during a write");
+      reg_read(ADDRESS_SWEEPS, data);
+      if (write_ack < asserted) begin
+        // performed before the reset, which then sets SWEEPS back
+        if (data !== 32'h1) fail($sformatf("write acknowledged before a core reset left SWEEPS %08h, expected 1", data));
+      end else if (write_ack - write_request > 2 * CROSSING_CYCLES) begin
+        // held until the stores were cleared
+        if (data !== value) fail($sformatf("write that waited on a core reset left SWEEPS %08h, expected %08h", data, value));
+      end else if (data !== value && data !== 32'h1) begin
+        fail($sformatf("write cut by a core reset at offset %0d left SWEEPS %08h, expected %08h or 1", k, data, value));
+      end
+      if (data === 32'h1) cleared++;
+      if (data === value) written++;
+    end
+    $display("core reset during a write: %0d writes cleared by the reset, %0d performed after it", cleared, written);
+    if (cleared == 0 || written == 0) begin
+      fail("the offsets did not reach the cycle in which the core performs the write");
+    end
+
+    // first cycle after a core reset: a record's beat and a status read
+    load_scenario("prior");
+    core_reset();
+    play(0, find_event(OP_WRITE, ADDRESS_CTRL, 32'h2, 0) - 1);
+    fork
+      wait_init("read raised in the first register cycle after a core reset");
+      begin
+        wait (offering);
+        first_offer = offer_cycle;
+      end
+    join
+    wait_stream_empty();
+    if (first_offer != core_release_cycle + 1) fail($sformatf("first beat offered in core cycle %0d", first_offer));
+    if (first_ready_cycle < 0 || first_ready_cycle > core_release_cycle + SYNC_STAGES + INIT_CYCLES + 1) begin
+      fail($sformatf("fac_ready first rose in core cycle %0d, more than %0d cycles after the core reset's release in %0d",
+                     first_ready_cycle, SYNC_STAGES + INIT_CYCLES + 1, core_release_cycle));
+    end
+    $display("first beat after a core reset: offered in core cycle %0d, fac_ready from %0d", first_offer, first_ready_cycle);
+    play(find_event(OP_WRITE, ADDRESS_CTRL, 32'h2, 0), event_count - 1);
+    finish_scenario();
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
 
@@ -1449,7 +1666,11 @@ module gbp_top_tb;
       default:             watchdog_cycles = 60000;
     endcase
 
-    power_up();
+    if (test_name == "reset_ports") begin
+      power_up_in_turn();
+    end else begin
+      power_up();
+    end
 
     case (test_name)
       "workload":        test_workload("workload");
@@ -1468,6 +1689,7 @@ module gbp_top_tb;
       "core_reset_read": test_core_reset_read();
       "reg_reset_write": test_reg_reset_write();
       "reset_min":       test_reset_min();
+      "reset_ports":     test_reset_ports();
       "registers":       test_registers();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
