@@ -858,20 +858,97 @@ script, but no IR analysis has run on it yet.
 Clocking
 --------
 
-``clk_core`` enters at the middle of the south edge and drives one balanced
-tree for the band, the feeders and the eight tile clock pins. The top's tree
-is balanced against each tile's own insertion delay, so that feeder flops and
-tile port flops see the same arrival. The SRAM clock pins are connected to
-the register tree after the tree is built, not to a separate macro tree:
-each SRAM taps the nearest tree net that arrives early enough, through a
-buffer, repeaters on the long wire and a chain of buffers at its pin, so
-that it is clocked within about 10 ps of the registers' mean arrival at
-SS. The band's factor and message SRAMs lie up to 190 um from the nearest
-register leaf. ``clk_reg`` has a small tree of its own in the south strip.
+``clk_core`` enters at the middle of the south edge, below the band, and
+drives a trunk of placed buffers up the band's centre strip (x = 209.4 um):
+one by the pin, one at the height of C12 (y = 90 um) and one at the height
+of C34 (y = 250 um). Six branches leave it.
 
-A clock gate's clock pin is ahead of its registers by the depth of its own
-subtree, about 160 to 250 ps on the top, so no clock gate takes its enable
-from a port or from a register across the die.
+========= ========= ========================================================
+branch    leaves at sinks
+========= ========= ========================================================
+C12 west  C12 node  feeder group 0, clock pins of tiles 0 and 2
+C12 east  C12 node  feeder group 1, clock pins of tiles 1 and 3
+C34 west  C34 node  feeder group 2, clock pins of tiles 4 and 6
+C34 east  C34 node  feeder group 3, clock pins of tiles 5 and 7
+port      C12 node  the stream registers and the dump unit's output gate
+band      C12 node  every other register and clock gate of ``clk_core``,
+                    the mouth registers among them, and the ten SRAM clock
+                    pins
+========= ========= ========================================================
+
+* A channel branch starts at a buffer at its mouth, 3 um inside the band.
+  That buffer drives the clock pins of the two tiles, which face each other
+  across the channel 75 um away, and a branch buffer beside it for the
+  feeder group.
+* The port and band branches leave the C12 node, the node nearest the
+  band's sinks, through one buffer of their own. From the C34 node they
+  would share more of the trunk with the C34 feeders, but the band's large
+  gated trees then arrived so late that every register had to wait for
+  them (a register target of 745 ps at SS against 637 ps).
+* Each branch has a root for its clock gates, one for its ungated
+  registers in each 100 um square and, in the band, one for the SRAMs. The
+  tree builder makes trees below these roots and below each clock gate
+  only. A clock gate's clock pin is then 85 to 175 ps ahead of its
+  registers at SS.
+* ``clk_reg`` has a small tree of its own from its pin at the south end.
+
+The tile's slow view places its registers 252.7 to 350.3 ps after its
+clock pin at SS (rising edge). Every register of the top, each SRAM clock
+pin and the tiles' port registers aim at one arrival T at SS, so the tile
+clock pins aim at T - 350.3 ps. The feeder registers that capture the
+tiles' results aim 20 ps earlier than T. That margin for their hold from
+the tiles is kept in the tree, and the clock tree stage's repair adds no
+hold buffer on these paths.
+
+T is set by the farthest tiles, those of C34. From the pin to their clock
+pins the trunk has 386 um of wire (250 um up the band, 61 um to the mouth
+and 75 um across the channel) and four buffers:
+
+========================== =========== =========== ===========
+point                      SS          TT          FF
+========================== =========== =========== ===========
+root buffer, output        32 ps       23 ps       18 ps
+C12 node, output           90 ps       69 ps       57 ps
+C34 node, output           182 ps      147 ps      126 ps
+C34 mouth buffers, output  224 ps      180 ps      154 ps
+C34 tile clock pins        282-284 ps  238-240 ps  214-216 ps
+========================== =========== =========== ===========
+
+The trunk's insertion delay to the C34 tiles is therefore about 285 ps at
+SS, which with the tile's 350.3 ps sets T at 637 ps. Everything else
+arrives earlier of itself and is held back by buffers at the input of what
+needs it: first at the C12 mouth buffers for the C12 tiles, which holds
+back their feeder groups as well, then at each branch buffer by what its
+least needing unit needs, then at each root, and last at each clock gate,
+SRAM clock pin or register root alone. Paths between two of these units
+therefore share as much of the added delay as they can.
+
+Sign-off derates cells and wires by 5% early and late, and credits back
+the part of the clock path that launch and capture share. For two
+registers that are both clocked at T and whose clock paths part at a point
+reached at A, setup and hold each lose 0.05 (T - A) on either side, or
+0.1 (T - A) in all. On the feeder paths at SS:
+
+============================ ================== ========= =============
+path                         paths part at      A         0.1 (T - A)
+============================ ================== ========= =============
+tile to feeder, C12 west     C12 mouth buffer   219 ps    41.8 ps
+tile to feeder, C12 east     C12 mouth buffer   245 ps    39.3 ps
+tile to feeder, C34          C34 mouth buffer   224 ps    41.3 ps
+feeder to collector          C12 node           90 ps     54.7 ps
+mouth to collector           band branch buffer 273 ps    36.4 ps
+============================ ================== ========= =============
+
+The tile's own 350.3 ps lies on the tile side of a tile-to-feeder path, so
+that path cannot cost less than 35 ps. A feeder-to-mouth path costs what
+the feeder-to-collector path costs, since the mouth registers are sinks of
+the band's branch. At FF the same paths lose 23 to 33 ps of hold margin.
+
+All figures of this section come from a scratch run of the clock tree
+stage on the revision 2 placement, timed on placement estimates.
+
+Because a clock gate's clock pin is ahead of its registers, no clock gate
+takes its enable from a port or from a register across the die.
 
 * The factor stream is registered once at the pins, every cycle and
   without an enable. The record unit's slot and field gates take their

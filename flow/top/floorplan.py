@@ -38,6 +38,7 @@ PIN_LAYER = "M5"
 PIN_LENGTH = 0.3
 PIN_PITCH = 0.192          # south group, every fourth M5 track
 MOUTH_FILL = 0.6           # share of a strip row taken by mouth registers
+MOUTH_WIDTH = float(os.environ["MOUTH_WIDTH"])
 
 site = None
 for lib in db.getLibs():
@@ -377,7 +378,14 @@ if feeder_count == 0:
 # buffers and clock leaves between them. A netlist from before the mouth
 # stage has none, which only a trial may accept (ALLOW_NO_MOUTH_REGISTERS).
 mouths = {0: (c12, "west"), 1: (c12, "east"), 2: (c34, "west"), 3: (c34, "east")}
-strips = {"west": (band_left + halo, pair_x[0] - halo), "east": (pair_x[1] + pair_width + halo, band_right - halo)}
+# Only the part of the strip nearest the band edge takes them, so that
+# the block grows along the edge. Its rows then spread the buses' exits
+# over the height of M6 above the tiles beside the channel, and in run 026
+# a block filling the strip's whole width over 27 um of height overflowed
+# the global route by 439 tracks at the mouths and 909 over the tiles
+# beside them.
+strips = {"west": (band_left + halo, min(band_left + halo + to_dbu(MOUTH_WIDTH), pair_x[0] - halo)),
+          "east": (max(band_right - halo - to_dbu(MOUTH_WIDTH), pair_x[1] + pair_width + halo), band_right - halo)}
 segments = {}
 for row in block.getRows():
     box = row.getBBox()

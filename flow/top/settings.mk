@@ -59,8 +59,12 @@ SCAN_NOT_LAST := _sync\.stage\W*0\W
 
 # FLOORPLAN
 # Only a trial on a netlist without the channel mouths' registers sets 1.
-FLOORPLAN_VARS := ALLOW_NO_MOUTH_REGISTERS
+FLOORPLAN_VARS := ALLOW_NO_MOUTH_REGISTERS MOUTH_WIDTH
 ALLOW_NO_MOUTH_REGISTERS := 0
+# The mouth registers take this width (um) of the edge strip, from the
+# band edge. A mouth's 808 registers then stand about 73 um tall across
+# its channel, at 60% of each row.
+MOUTH_WIDTH := 7
 
 # POWER GRID
 # No M6 strap comes nearer than this to a tile's pin edge.
@@ -83,51 +87,40 @@ HOLD_MARGIN := 10
 MAX_WIRE_LENGTH := 150
 
 # CLOCK TREE
-# Both clocks' trees run on M4 to M6. The x16 root drives the core clock's
-# trunk across the 400 um die.
-CTS_VARS := CLOCK_LAYERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER SRAM_TAP_EARLY SRAM_TAP_PS_PER_UM SRAM_CHAIN_BUFFER SRAM_CHAIN_TOLERANCE SRAM_CHAIN_MAX GATE_CHAIN_TOLERANCE LATE_TOLERANCE TRUNK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN DONT_USE
+# Both clocks' trees run on M4 to M6. A placed trunk of CLOCK_TRUNK_BUFFER
+# runs up the band's centre, with a CLOCK_BRANCH_BUFFER at each channel
+# mouth and at the band's and port registers' roots (flow/top/cts.tcl).
+# The branch buffer must not be one of CTS_BUFFERS, or the tree builder
+# skips its net (CTS-0105).
+CTS_VARS := CLOCK_LAYERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_TRUNK_BUFFER CLOCK_BRANCH_BUFFER CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_DELAY_BATCH CLOCK_DELAY_ROUNDS CLOCK_TARGET_TOLERANCE CLOCK_GROUP_SPAN FEEDER_RESULT_EARLY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN DONT_USE
 CLOCK_LAYERS := M4-M6
 CLOCK_WIRE_LAYER := M5
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-CTS_SRAM_BUFFER := BUFx4_ASAP7_75t_L
-# Each SRAM taps the tree 60 ps, and 2 ps for each um of wire to it, before
-# the registers' mean arrival (a buffer and repeaters took about 2 ps/um on
-# the band's long SRAM clock wires), and a chain of buffers at its pin makes
-# up what is left to within 10 ps.
-SRAM_TAP_EARLY := 60
-SRAM_TAP_PS_PER_UM := 2
-# The chain's last buffer drives the SRAM's clock pin (25 fF): with BUFx2
-# the SRAMs' clock pins read 76 to 79 ps at TT on the placement estimate of
-# run 018's clock tree stage, against sign-off's 60 ps.
-SRAM_CHAIN_BUFFER := BUFx4_ASAP7_75t_L
-SRAM_CHAIN_TOLERANCE := 10
-SRAM_CHAIN_MAX := 40
-# A clock gate's registers may arrive this much before the registers' mean
-# on average before the gate gets delay buffers at its clock pin.
-GATE_CHAIN_TOLERANCE := 30
-# A leaf buffer or clock gate whose registers arrive on average more than
-# this after the registers' mean is fed from an earlier tree pin, and one
-# this much before it gets delay buffers (the clock tree stage).
-LATE_TOLERANCE := 40
-# A register on a net that also feeds tree buffers, repeaters or clock
-# gates gets a buffer of its own when its clock pin is over this at the
-# slow corner (the clock tree stage; sign-off's limit is 60 ps at TT).
-TRUNK_SLEW := 60
+CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+CLOCK_BRANCH_BUFFER := BUFx12_ASAP7_75t_L
+# Each unit (a clock gate's registers, a group of ungated registers or an
+# SRAM) is brought to the common target with delay buffers at its root,
+# CLOCK_DELAY_BATCH at a time for about CLOCK_DELAY_STEP ps each, measured
+# after every round, until it lies within CLOCK_TARGET_TOLERANCE ps.
+CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+CLOCK_DELAY_STEP := 25
+CLOCK_DELAY_BATCH := 6
+CLOCK_DELAY_ROUNDS := 10
+CLOCK_TARGET_TOLERANCE := 10
+# Ungated registers of a branch are grouped in squares of this side (um).
+CLOCK_GROUP_SPAN := 100
+# The feeders' result registers are clocked this much (ps) ahead of the
+# tiles' port registers that launch into them, for hold at FF.
+FEEDER_RESULT_EARLY := 20
 # Leaf clusters of at most CTS_CLUSTER_SIZE registers within
 # CTS_CLUSTER_DIAMETER um. On run 018's routed top (clusters of 20 within
-# 30 um) a record-unit leaf of 16 pins in 44 by 10 um was routed with
-# 157.6 um of wire, most of it on M2 and M3, with 5.4 kOhm in all, and
-# its registers read 249 ps of clock slew at TT; its estimate, on M5's
-# resistance, read 57 ps. The routed leaves ran 1.38 times their half
-# perimeter at the median and up to 2.9 times in the record unit. A
-# distributed wire's slew grows with the square of its length, so the
-# top's leaves are about half as long: ten registers within 20 um. The
-# tree builder clusters only nets of 200 sinks or more; the stage holds
-# the leaves of the others to the same limits (flow/top/cts.tcl).
+# 30 um) a record-unit leaf of 16 pins was routed with 157.6 um of wire
+# and read 249 ps of clock slew at TT. A distributed wire's slew grows with
+# the square of its length, so the top's leaves are about half as long.
 CTS_CLUSTER_SIZE := 10
 CTS_CLUSTER_DIAMETER := 20
-# Tiles and clock gates: at most four under one buffer, within 50 um.
+# Clock gates and SRAMs: at most four under one buffer, within 50 um.
 CTS_MACRO_CLUSTER_SIZE := 4
 CTS_MACRO_CLUSTER_DIAMETER := 50
 
