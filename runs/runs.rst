@@ -12,6 +12,10 @@ Rows 022 and 023 give the sign-off runs' figures on the final top, and
 the overflow of the eco stage's fresh global route; row 022's hold at SS
 is worse than at FF (-39.9 ps).
 
+Rows 024, 026 and 027 give the placement stage's slack and the overflow
+of a trial global route of the placed database with ideal clocks. Run 025
+is the tile rebuilt from a clean checkout (its record, once its run ends).
+
 Run 020, a make rebuild of the top on commit f44ae82 and run 019's tile
 views, was stopped in its clock tree stage when its session ended; it
 has no record, and run 022 rebuilt the top from its scan stage on the
@@ -44,5 +48,7 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 022 top   sign-off run       -137.0 -1766   -11.2  578      0   108,617  022_top_leaf_rework
 023 top   sign-off run       -192.7 -1438   -5.9   578      0   108,627  023_top_fix
 024 top   trial global route +19.3  0       +8.9   302      n/a n/a      024_top_floorplan_band
+026 top   trial global route +14.5  0       +9.5   1,380    n/a n/a      026_top_mouth_registers
+027 top   trial global route +20.8  0       +9.4   74       n/a n/a      026_top_mouth_registers
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 

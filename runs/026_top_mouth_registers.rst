@@ -1,0 +1,77 @@
+Top: channel-mouth registers on the revised floorplan
+=====================================================
+
+Runs 026 and 027 take the top's RTL with the channel-mouth stage (commit
+c6a4241, review case R3-1) from synthesis through placement on floorplan
+revision 2, with run 021's tile views, and judge each placement by a
+trial global route (ideal clocks, the flow's layer adjustments, ten
+overflow iterations). Synthesis kept ``gbp_channel_mouth`` as a module
+(``SYNTH_KEEP``), so the floorplan finds the 808 registers of each mouth
+by name. Both builds ran in scratch folders with ``make top-place``.
+
+Run 026: mouth registers in a block
+-----------------------------------
+
+The floorplan fixed each mouth's registers at 60% of every row across the
+whole edge strip (18.25 um), in the rows nearest the channel, which made
+a block 27 um tall::
+
+  floorplan: 808 mouth registers of u_mouth0 fixed in the west strip, x 146.472 to 164.725 um, y 76.140 to 103.410 um
+
+Placement read setup +14.5 ps at SS and hold +9.5 ps at FF, with 60,939
+cells at 77.8% of the free area. The trial global route overflowed 1,380
+tracks, against 302 for run 024's netlist without the mouth stage::
+
+  M2             1124596        287607           25.57%             3 /  0 / 210
+  M4             1121037        275056           24.54%             3 /  0 / 210
+  M6             1813843        536611           29.58%             3 /  0 / 960
+  Total          9954828       2519335           25.31%             9 /  0 / 1380
+
+By region, 909 tracks overflowed over the tiles beside the mouths and
+439 at the mouths, all of them horizontal, most around the C12 east mouth
+(x 260 to 300 um, y 70 to 110 um). Each block's 800 bus wires to its
+feeder group leave it within 27 um of height, while only the channel's
+9.99 um offers M2 and M4, so most of them climb to M6 over the tiles
+right at the band edge, and the band strip has too few vertical tracks
+there to spread them. Run 024's netlist reached the same channels from
+the operand register inside the band, over the SRAM tier on M6, already
+spread over the tier's 84 um of height.
+
+A second trial with the layer adjustments derived in the specification
+(M4 0.56, M5 0.14, M6 0.13, M7 0.11) overflowed 1,584 tracks, and the
+flow keeps its adjustments.
+
+Run 027: mouth registers along the band edge
+--------------------------------------------
+
+The mouth registers now take only the 7 um of the edge strip next to the
+band edge (``MOUTH_WIDTH``), still at 60% of each row, so that a mouth's
+registers stand 73 um tall across its channel and their wires leave over
+the height of M6 above both tiles beside it::
+
+  floorplan: 808 mouth registers of u_mouth0 fixed in the west strip, x 146.472 to 153.472 um, y 53.190 to 126.090 um
+
+========================= ========= =========
+figure                    run 026   run 027
+========================= ========= =========
+placed setup at SS, ps    +14.5     +20.8
+placed hold at FF, ps     +9.5      +9.4
+cells                     60,939    61,379
+overflow, tracks          1,380     74
+on M2                     210       10
+on M4                     210       25
+on M6                     960       39
+at the mouths             439       41
+over the tiles            909       33
+========================= ========= =========
+
+.. image:: images/027_top_place.png
+   :width: 600
+
+Run 027 keeps the setting. With each block 73 um tall, 440 to 444 of a
+mouth's 808 registers lie within 20 um of the mouth's centre (the
+placement stage's count), so a segment from a mouth register to the
+farthest feeder register is about one tile length and up to 36 um more.
+
+Not done in these runs: detailed routing and sign-off, and the routed
+lengths of the bus nets that review case R3-1 asks for.
