@@ -29,47 +29,57 @@ the resizer, judging a net's slew at its driver, left. Timed flat inside
 run 022's top, the tiles' own paths keep +8.6 ps of hold at FF and
 +24.8 ps at SS.
 
-The top (run 023) is built by make from its RTL (commit 3e23e46) on the
-views of run 021's tile, through every stage to GDS and views (run 022
-up to its swap stage, then the fix stage of commit 578503b), and its
-whole sign-off run ends with slack, clocks and electrical open and every
-other group passing, DRC (on 286 of 1,428 windows), LVS by connectivity,
-IR drop (1.39%), power (157.9 mW) and the benches among them. Open are:
-setup -192.7 ps at SS on 130 endpoints (-1.44 ns in all), the feeders'
-results into the band's collector over long repeater chains; hold
--5.9 ps at FF on 40 endpoints, the tiles' results into the east
-feeders, whose clock arrives after the tiles'; port skew 169.5 ps at SS
-against 50 ps and clock slew 103.6 ps at TT on 2 pins; 77 pins over the
-slew limit at SS. Flat timing across the hierarchy fails with the same
-top paths, and the top's scan shift simulation passes.
+The top is not signed off. Its last whole sign-off run (run 023, on the
+first floorplan, with the store band along the west edge) ended with
+slack, clocks and electrical open: setup -192.7 ps at SS, the feeders'
+results into the band's collector over about 300 um of repeater chain;
+hold -5.9 ps at FF, the tiles' results into the east feeders; port skew
+169.5 ps against 50 ps; clock slew 103.6 ps at TT; 77 pins over the slew
+limit. Its global route had overflowed in every run on that floorplan,
+and the repair stages' incremental routes then detoured the nets that
+they changed (runs 022 and 023).
 
-The fix stage (sizing and buffering of the endpoints that still fail
-after the threshold swaps, with only the changed nets routed again)
-took run 022's swapped top from hold -39.9 ps at SS to met and from
--1.77 to -1.44 ns of total setup slack, but its worst setup path from
--137.0 to -192.7 ps (run 022's whole sign-off run judged the top before
-it). Both that loss and nearly all the slew misses come from one cause,
-found with run 023: on the top's overflowed global-route grid, the
-incremental global route of the slew and fix stages takes a changed net
-around the gcells that the layer adjustments leave full, and the
-detailed router follows those guides, so that the split and repaired
-nets are routed at up to ten times their half perimeter. Without the
-adjustments for the incremental route, the slew stage's changed nets'
-guides over three times their half perimeter fall from 63 of 729 to 21
-(a scratch session). Runs 022 and 023 (runs/) give the stages, times,
-paths and the tool's lines.
+Since then the top has been reworked at those causes, and judged at
+placement and global route, not yet routed in detail:
 
-RTL freeze is declared at commit 3e23e46 (below). Every open item stands
-in `signoff/pending` with its figure. Earlier trials that changed no
-setting: run 013 (the tile with calibrated wire estimates) and run 014
-(three top variants to global route).
+- Floorplan revision 2 puts the store band between the two tile columns,
+  with the SRAMs in two tiers at the channel mouths between logic strips
+  of about 18 um, so that each channel half holds one feeder group and
+  no bus crosses another tile or channel (run 024: trial global-route
+  overflow 302 tracks against 1,027 for run 022's placement of the same
+  netlist).
+- The RTL registers the operand bus and each feeder group's result bus
+  once more at its channel mouth inside the band (review case R3-1); the
+  model and the top bench still give 1,536 cycles a sweep. With the mouth
+  registers standing 73 um tall along the band edge, the placed top reads
+  setup +20.8 ps at SS and hold +9.4 ps at FF, and its trial global route
+  overflows 74 tracks (run 027).
+- The clock tree is built as the plan states it: a placed trunk up the
+  band with a branch into each channel half, one for the band and one for
+  the port registers, each unit balanced to one target set from the
+  tiles' insertion delay (port skew 34.9 ps at SS on placement estimates,
+  in a scratch run on run 022's netlist placed on revision 2).
+- The flow's routed stages read the extraction at every corner and the
+  constraints after it, so that register paths read as at sign-off (on
+  run 023's database, FF hold on the record unit's beat registers read
+  -23.7 ps in the flow and +8.9 ps at sign-off, and +16.6 ps in the flow
+  now).
+- The specification derives the top's routing budget, the longest wire
+  before routing (150 um), the clock tree's insertion delay and OCV, and
+  the power grid's IR split.
 
-![Final top](runs/images/023_top_final.png)
+RTL freeze was declared at commit 3e23e46 (below); the RTL has since
+changed for review case R3-1 and for the reset check's finding, each
+named in its commit. Every open item stands in `signoff/pending` with its
+figure.
 
-The final top (run 023): the SRAM band on the west, eight tiles in four
-rows of two, and the feeder registers in rows along the two channels that
-the tile rows face. Flops are blue, SLVT cells orange, clock gates and
-clock buffers green.
+![Top, revision 2](runs/images/027_top_place.png)
+
+The top on floorplan revision 2 after placement (run 027): eight tiles in
+two columns of four, the store band between them with the factor and
+message SRAM tiers at the channel mouths, the mouth registers along both
+band edges and the feeder registers in rows along the channels. Flops are
+blue, clock gates and clock buffers green.
 
 ## Targets and results
 
@@ -84,6 +94,12 @@ the top built by make on the flow of commits ecd1905 (to the eco stage),
 stage, judged by its own whole sign-off run (commit 7ad1d11). Each run's
 own checks ran on the same databases. Runs 008 to 016 are on older
 flows, 009 and earlier on older top RTL.
+Runs 024, 026 and 027 are the top on floorplan revision 2, built by
+make to placement in scratch folders and routed globally in a trial
+session: run 024 on run 022's netlist (commit c6a4241's floorplan), runs
+026 and 027 on the RTL with the channel-mouth stage (commits c6a4241 and
+daead8c). Their timing rows above stay run 023's until the revised top is
+routed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -94,13 +110,14 @@ flows, 009 and earlier on older top RTL.
 | | | top 77 pins over at SS, worst 628.4 ps | 023 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 015 |
 | tile interval | 48 cycles | 48 cycles | 015 |
-| sweep time, 128 factors | 1,536 cycles | 1,536 cycles | top bench, workload run |
+| sweep time, 128 factors | 1,536 cycles | 1,536 cycles, with the channel-mouth stage (model and top bench, workload run, commit c6a4241) | 027 RTL |
 | stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 789.0 to 844.0 ps (routed, extracted, `make check-stage-balance`) | 021 |
 | tile utilisation | 58%, routed | 58.8% (5,970.9 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 021 |
 | SLVT share | at most 35% a level | tile 8.54% of 47,243 cells, top 4.32% of 72,168 (`make check-vt`) | 021, 023 |
 | scan chains | at most 700 flops | tile 16 chains of 301 or 302, shifted through (4,827 flops); top 24 of at most 396, shifted through with the tiles' 128 (152 chains, 47,764 flops, `make check-scan-top`) | 021, 023 |
-| top outline | 1.25:1, long side south | 418.8 x 335.1 um | 022 |
-| channels | at most 10 um | 9.99 um | 011, 012 |
+| top outline | 1.25:1, long side south | 418.824 x 335.070 um, 1.2500:1 (floorplan check) | 027 |
+| die area | tile at most 10,600 um2, top at most 140,400 um2 | tile 10,596.5 um2 (144.29 x 73.44 um); top 140,335 um2 | 021, 027 |
+| channels | at most 10 um between adjacent tiles | C12 and C34 9.99 um, C23 3.78 um, all ten pairs measured by the floorplan check | 027 |
 | static IR drop | 1% tile, 2% top | tile 0.24%; top 1.39% with ideal supplies on its M9 pins | 021, 023 |
 | routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 022 |
 | clock skew | sign-off's limits | tile port skew 45.4 ps at SS (limit 50 ps), clock slew 34.2 ps at TT (limit 60 ps) | 021 |
@@ -128,64 +145,60 @@ level, is checked by CI on every commit.
 
 ## Open items and known weaknesses
 
-- The top is not signed off: slack, clocks and electrical are open in
-  run 023's sign-off run, and flat timing fails (the figures in
-  `signoff/pending`).
-- The record unit's fourth slot gate drives a subtree whose clock
-  arrives late over routes two and a half to four times the nets' half
-  perimeter in a region without congestion; this set run 022's hold
-  misses at SS, which the fix stage's hold buffers mend, and the cause
-  of the detours was not found. The flow's own timing reads the record
-  unit's beat registers 23.7 ps short of hold at FF, where the sign-off
-  command reads them met (not traced). The port
-  skew comes from a few beat registers late on one leaf of the core
-  clock's register tree (not traced further in this run).
-- The slew and fix stages' incremental global route detours changed
-  nets around the gcells that the top's layer adjustments leave full,
-  which sets nearly all of the top's slew misses and its worst setup
-  path. The flow still applies the adjustments there; a scratch build
-  of the slew, swap and fix stages without them was started in this run
-  and had not finished (run 023's record).
-- The tile's build is stale by make's stamps since commit af4cdfe
-  changed the slew stage: the change acts only after DRT-1231, which
-  none of the tile's three slew rounds met (their logs), so its result
-  is expected unchanged, but the tile has not been rebuilt on it. Since
-  commit 578503b its final stage reads the fix stage's database, which
-  for the tile is a copy of the swapped one, so a make of the tile's
-  views reruns it from the slew stage (about two hours), and the whole
-  top after it if the tile's views change in content.
-- A mutant survives the top's bench: feeder 0's `op_valid[0]` register
-  stuck at 1. No test can kill it from the top's ports. The tile samples
-  that input only at its frame boundary, so the mutant makes tile 0 work
-  on the frames that the schedule leaves empty, and its stray result
-  beats land in tile 0's own result cycles, which the collector reads
-  only for messages issued to tile 0. A scratch simulation of the
-  mutant, built as the sign-off command builds it, recorded every output
-  port on every cycle of the bench's ten runs, and every port matched
-  the unmutated design. The RTL's own assertions (feeder: operand beat
-  outside the tile's ready cycle; collector: tile result out of step
-  with the issue history) fire on the same fault in RTL simulation (128
-  times in the workload run), but the mutant runs simulate a netlist
-  from which assertions are removed. The only effect is tile 0's extra
-  activity.
-- The top's mutant score depends on the machine's load: mutant 14, a
-  node of the belief adder's leading-zero tree, is set aside when the
-  command's own proof for it ends (37 s in run 022) and survives when
-  that proof stops unfinished, as it did in run 023 beside a scratch
-  build and in a scratch rerun of the mutant check (28 of 30, still over
-  the bar of 26).
-- The four-state reset simulation (`make check-reset`) passes, with
-  every control output known after the resets, but notes clock-gate
-  captures of an unknown enable after them: 3,960 in the tile (first the
-  schedule's word 54 gate at 12.5 ns) and 150,130 in the top (first
-  tile 0's schedule word 11 gate at 65.5 ns), in a run at commit
-  1389fec. Their source was not traced.
-- In a scratch run with its error limit raised, the top bench printed
-  its pass line after assertion errors; only the sign-off command's scan
-  of the log for errors catches them.
-- Three factor-store SRAMs find no clock tree net early enough for
-  their tap in run 022 (best tap 21.8 to 103.6 ps short, on the clock tree stage's
-  estimate).
+- The top is not signed off. Its last whole sign-off run (run 023) is on
+  the first floorplan and the RTL before the channel-mouth stage, and its
+  slack, clocks and electrical misses stand in `signoff/pending`. The top
+  on the revised floorplan and RTL has not been routed (runs 024 to 027).
+- The RTL changed after freeze for review case R3-1 (the channel-mouth
+  stage) and for the reset check's finding (the feeders' `op_dir` reset),
+  both named in their commits. The tile's RTL did not change.
+- The views of both levels fail `make check-liberty` (`liberty_views` in
+  `signoff/pending`): `write_timing_model` gives each output one
+  clock-to-output table, so a view's earliest output arrival is up to
+  23.6 ps (tile) or 42.4 ps (top) later than the netlist's at SS, which
+  makes hold at the next level optimistic; the tile's latest
+  clock-to-output reads up to 21.8 ps early, and the top's minimum
+  insertion leaves out the tiles' trees. No fix is in the flow.
+- The record unit's fourth slot gate subtree detoured on run 022's routed
+  top, and three factor-store SRAMs found no early enough tap there. Both
+  belong to the clock tree of the first floorplan; the designed tree of
+  the revised one has not been routed.
+- Two mutants of the top cannot be killed at its ports, and the bench
+  keeps both as survivors:
+  - Feeder 0's `op_valid[0]` stuck at 1:
+    tile 0 then works on empty frames, and its stray result beats land
+    only in its own result cycles. A scratch simulation of the mutant
+    compared every output port on every cycle of the bench's runs with
+    the unmutated design and found them equal. The RTL's assertions see
+    it, but mutant runs simulate a netlist without assertions. Since the
+    channel-mouth stage a similar survivor is `u_mouth3` taking every
+    group's beats, which costs only power.
+  - Mutant 14, `found[54]` stuck at 0 in lane 2 of the belief adder's
+    leading-zero count: each lane computes FMS(a, -1, c), so no sum leaves
+    a single one at bit 0, the only input on which that node decides. A
+    scratch Yosys SAT proof of the lane's first two stages with b tied to
+    -1 found no operands on which the normalizer's outputs differ (with b
+    free it found one at once). The sign-off command sets the mutant aside
+    when its own analysis finishes (run 022, and a scratch rerun at commit
+    01f7172 with 29 of 30) and counts it as a survivor when its proof stops
+    unfinished under load (run 023, 28 of 30). No simulation can kill it.
+- The top bench fails every run made with Verilator's error limit raised
+  (`+verilator+error+limit+N`, N over 1): Verilator stops at the first
+  failed RTL assertion before the pass line, but under a raised limit the
+  run goes on and the bench cannot count the failures. A scratch workload
+  run with feeder 0's `op_valid[0]` forced high reported 9,262 assertion
+  failures and printed BENCH PASS before this rule, and BENCH FAIL after.
+- The four-state reset simulation (`make check-reset`) allows unknown
+  clock-gate enables after reset only at the tile's working-storage word
+  gates, on the tile alone: the tile takes `op_dir` in every frame, also
+  without `op_valid`, where its own reset bench leaves the input unknown,
+  and a message with known operands still gives known results. At the top
+  the feeders reset `op_dir`, and any such capture fails the check (seen
+  to fail on the RTL before that reset, with 96 gates).
+- Both resets together in each cycle of a register write are not run by
+  the top bench; the bench's allowance of 20 core cycles for a held
+  access to be acknowledged after the store clearing is its own, since
+  the interface document gives no latency for the handshake.
 - The slew stage's detailed route walks the whole design each round,
   however few nets it splits (about 20 minutes on the tile for one
   buffer).
@@ -225,7 +238,7 @@ counts as signed off.
 | `make top-cts` | top from RTL to its clock tree in `build/gbp_top/` (needs the tile's views); later stages `top-grt` to `top-views` as for the tile |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (hours) |
 | `make tile-rc RC_RUN="run N" RC_FILE=FILE` | calibrates the tile's placement estimate of wire parasitics on the extraction of its routed database (`build/gbp_tile/drt/`) and writes FILE, which the stages read when RC_FILE names it; `top-rc` likewise (neither level uses one now; run 013) |
-| `make checks` | the project's own checks: reset simulation, scan shift (`check-scan` on the tile, `check-scan-top` on the top with the tile as a block, which also fails unless the register clock's flops alone make the chain from scan_in[23], as the top's constraints assume), stage balance, SLVT share, flat timing |
+| `make checks` | the project's own checks: reset simulation, scan shift (`check-scan` on the tile, `check-scan-top` on the top with the tile as a block, which also fails unless the register clock's flops alone make the chain from scan_in[23], as the top's constraints assume), stage balance, SLVT share, flat timing, and the hand-off views against their layout (`check-abstract`, `check-pin-list`, `check-liberty`) |
 | `make model` | the Murphi models (needs Rumur) |
 | `python3 model/test_model.py` | unit tests of the reference model |
 | `python3 model/make_vectors.py` | regenerates `tests/cases/` |
