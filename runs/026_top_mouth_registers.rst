@@ -73,5 +73,53 @@ mouth's 808 registers lie within 20 um of the mouth's centre (the
 placement stage's count), so a segment from a mouth register to the
 farthest feeder register is about one tile length and up to 36 um more.
 
+Clock tree of run 027
+---------------------
+
+The clock tree stage of commit daead8c (the designed trunk and branches,
+``flow/top/cts.tcl``) ran on run 027's placement with ``make top-cts`` at
+four threads in 46 minutes::
+
+  cts: tile insertion delay 350.3 ps at SS
+  cts: trunk at x = 209.4 um, nodes at y = 2.3, 90.0, 250.0 um
+  [INFO RSZ-0032] Inserted 7986 hold buffers.
+
+The stage's arrival report (``cts/arrivals.rpt``) gives the tiles' clock
+pins at 278.2 to 283.0 ps at SS against a target of 284.7 ps, and the 69
+units of registers, clock gates and SRAMs at means of 617.5 to 654.0 ps
+against 635 ps (the feeders' result gates 20 ps earlier), with single
+pins from 590.6 to 668.1 ps. The three port units (513 pins) lie at
+632.4 to 645.2 ps.
+
+========================= =========
+figure                    run 027
+========================= =========
+setup at SS, ps           +4.3
+hold at FF, ps            +4.9
+hold at SS, ps            +10.8
+cells                     71,535
+utilisation               78.8%
+========================= =========
+
+The stage's repair added 7,986 hold buffers to the 4,030 of the placement
+stage. Counted by the pin at the end of each chain of the 12,023 (a
+scratch script on ``cts.odb``), the largest groups end on:
+
+======================================================= =======
+endpoint                                                buffers
+======================================================= =======
+feeders' result registers (``u_feeder*.result_data``)   1,421
+factor-store SRAM inputs                                576
+record unit's beat, first-row and second-row registers  594
+``record_belief_data``                                  246
+``bus_data`` (the operand register)                     232
+message-store SRAM inputs                               213
+feeders' operand registers                              416
+======================================================= =======
+
+Why the tiles' results still take hold buffers with the feeders' result
+registers clocked 20 ps ahead of the tiles' port registers was not
+traced, nor the rest. They set the next work before a detailed route.
+
 Not done in these runs: detailed routing and sign-off, and the routed
 lengths of the bus nets that review case R3-1 asks for.
