@@ -121,5 +121,40 @@ Why the tiles' results still take hold buffers with the feeders' result
 registers clocked 20 ps ahead of the tiles' port registers was not
 traced, nor the rest. They set the next work before a detailed route.
 
+Global route of run 027
+-----------------------
+
+The global-route stage (``make top-grt``, eight threads, no repair on the
+top) routed the clock tree stage's database::
+
+  [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+It overflowed 175 tracks, all horizontal: 82 at the C12 mouths, 39 at the
+C34 mouths, 49 over the tiles and 5 in the C34 channel halves (a scratch
+count by region of ``grt/congestion.rpt``). The trial route of the same
+placement with ideal clocks had 74; the tree, the delay buffers and the
+hold buffers added the rest. On the global routes the stage's report
+reads setup -243.7 ps at SS (-44.9 ns in all) and hold -89.5 ps at SS and
+-110.6 ps at FF. The worst setup path runs inside the result collector,
+from ``stage_forward[2]`` through a BUFx6f with 36 loads (61.0 fF) into an
+AO21x1 that takes 382.5 ps, with its launch clock 81 ps later than its
+capture clock (674.7 against 593.7 ps). The route is not ready for
+detailed routing.
+
+Placement without hold repair (run 028)
+---------------------------------------
+
+With ideal clocks a tile's outputs arrive without the tile's own
+insertion delay, so placement put hold buffers on the tiles' results into
+the feeders that the propagated clocks do not need: after run 027's tree,
+``u_tile3/res_data[172]`` into ``u_feeder1.result_data[172]`` has +54.1 ps
+of hold at FF without any buffer, and the ports' inputs take their hold
+buffers at the tree stage, against the clock arrivals they really see
+(``fac_data[242]`` into the record unit: reference register at 402.9 ps,
+capture clock at 428.3 ps at FF). The placement stage now repairs setup
+only (commit of this record). Run 028 repeated run 027's placement so:
+setup +20.8 ps at SS as before, hold -39.5 ps at FF before the tree, and
+57,342 cells against 61,379. Its clock tree stage was not run.
+
 Not done in these runs: detailed routing and sign-off, and the routed
 lengths of the bus nets that review case R3-1 asks for.

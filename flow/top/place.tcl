@@ -57,8 +57,12 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports scan_mode]
 
 # TIMING REPAIR
+# Hold waits for the clock tree. With ideal clocks a tile's outputs arrive
+# without the tile's own insertion delay, and in run 027 placement put
+# hold buffers on the tiles' results into the feeders that the tree's
+# propagated clocks did not need (u_tile3/res_data[172] into feeder 1
+# kept +54.1 ps of hold at FF after the tree without one).
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # LEGALISATION
 # Global placement leaves some buffers of long nets over the tiles, up to
@@ -71,7 +75,6 @@ detailed_placement -max_displacement {80 40}
 # repaired again on the legal placement and the few changed cells placed.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -53,12 +53,19 @@ placement and global route, not yet routed in detail:
   model and the top bench still give 1,536 cycles a sweep. With the mouth
   registers standing 73 um tall along the band edge, the placed top reads
   setup +20.8 ps at SS and hold +9.4 ps at FF, and its trial global route
-  overflows 74 tracks (run 027).
+  overflows 74 tracks (run 027). After the designed clock tree its global
+  route overflows 175 tracks, at the mouths and over the tiles beside
+  them, and reads setup -243.7 ps at SS on the global routes, inside the
+  result collector, so it is not yet ready for detailed routing.
 - The clock tree is built as the plan states it: a placed trunk up the
   band with a branch into each channel half, one for the band and one for
   the port registers, each unit balanced to one target set from the
   tiles' insertion delay (port skew 34.9 ps at SS on placement estimates,
-  in a scratch run on run 022's netlist placed on revision 2).
+  in a scratch run on run 022's netlist placed on revision 2; on run 027
+  the units' mean arrivals lie within 617.5 to 654.0 ps of a 635 ps
+  target, but the stage added 7,986 hold buffers, traced in part to the
+  ports' inputs and the SRAMs' pins; placement no longer repairs hold
+  before the tree, run 028).
 - The flow's routed stages read the extraction at every corner and the
   constraints after it, so that register paths read as at sign-off (on
   run 023's database, FF hold on the record unit's beat registers read
