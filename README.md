@@ -156,6 +156,12 @@ level, is checked by CI on every commit.
   the first floorplan and the RTL before the channel-mouth stage, and its
   slack, clocks and electrical misses stand in `signoff/pending`. The top
   on the revised floorplan and RTL has not been routed (runs 024 to 027).
+- The tile is signed off on run 021's build. The flow has changed since
+  (commit c9fe63b: the extraction read at every corner, and the repair
+  stages' own layer adjustments), so its build is stale by make's stamps.
+  A rebuild from a clean checkout of that commit (run 025) was in its eco
+  stage when this was written, and its sign-off run is not in. The top's
+  runs 026 to 028 use run 021's tile views.
 - The RTL changed after freeze for review case R3-1 (the channel-mouth
   stage) and for the reset check's finding (the feeders' `op_dir` reset),
   both named in their commits. The tile's RTL did not change.
