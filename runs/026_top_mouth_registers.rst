@@ -154,7 +154,12 @@ buffers at the tree stage, against the clock arrivals they really see
 capture clock at 428.3 ps at FF). The placement stage now repairs setup
 only (commit of this record). Run 028 repeated run 027's placement so:
 setup +20.8 ps at SS as before, hold -39.5 ps at FF before the tree, and
-57,342 cells against 61,379. Its clock tree stage was not run.
+57,342 cells against 61,379. Its clock tree stage (``make top-cts``, four
+threads) then read setup +1.1 ps at SS and hold +3.8 ps at FF, with
+69,178 cells against run 027's 71,535 and 9,619 hold buffers in all
+against 12,023. None of the largest groups now ends on the feeders'
+result registers; the SRAM inputs (975), the record unit's registers
+(859) and the operand and belief registers of the band lead.
 
 Not done in these runs: detailed routing and sign-off, and the routed
 lengths of the bus nets that review case R3-1 asks for.

@@ -15,7 +15,7 @@ is worse than at FF (-39.9 ps).
 Rows 024 and 026 give the placement stage's slack and the overflow of a
 trial global route of the placed database with ideal clocks; row 027 the
 global-route stage after the designed clock tree (the trial of its
-placement overflowed 74 tracks); row 028 a placement without hold repair. Run 025
+placement overflowed 74 tracks); row 028 the clock tree stage on a placement without hold repair. Run 025
 is the tile rebuilt from a clean checkout (its record, once its run ends).
 
 Run 020, a make rebuild of the top on commit f44ae82 and run 019's tile
@@ -52,6 +52,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 024 top   trial global route +19.3  0       +8.9   302      n/a n/a      024_top_floorplan_band
 026 top   trial global route +14.5  0       +9.5   1,380    n/a n/a      026_top_mouth_registers
 027 top   global route       -243.7 -44859  -110.6 175      n/a n/a      026_top_mouth_registers
-028 top   placement          +20.8  0       -39.5  n/a      n/a n/a      026_top_mouth_registers
+028 top   clock tree         +1.1   0       +3.8   n/a      n/a n/a      026_top_mouth_registers
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 

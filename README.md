@@ -65,7 +65,8 @@ placement and global route, not yet routed in detail:
   the units' mean arrivals lie within 617.5 to 654.0 ps of a 635 ps
   target, but the stage added 7,986 hold buffers, traced in part to the
   ports' inputs and the SRAMs' pins; placement no longer repairs hold
-  before the tree, run 028).
+  before the tree, which left 9,619 hold buffers in all against 12,023,
+  run 028).
 - The flow's routed stages read the extraction at every corner and the
   constraints after it, so that register paths read as at sign-off (on
   run 023's database, FF hold on the record unit's beat registers read
