@@ -52,9 +52,9 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_pins {u_reg_port.u_requ
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_reg_port.u_ack_sync.stage[0]*/D}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_reg_port.u_ack_sync.stage[0]*/D}]
 
-# The request fields are held in the register clock domain from the request
-# until its acknowledge falls, and the core reads them only once the request
-# synchroniser has passed the request on.
+# The request fields are loaded in the register clock domain at the first edge
+# that sees reg_req and held until the next request, and the core reads them
+# only once the request synchroniser has passed the request on.
 set request_fields [get_cells {access_write* access_address* access_data*}]
 set_max_delay 1000 -ignore_clock_latency -from $request_fields -to [get_clocks clk_core]
 set_false_path -hold -from $request_fields -to [get_clocks clk_core]

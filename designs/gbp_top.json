@@ -92,7 +92,8 @@
       "+test=reg_reset_write +seed=7",
       "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=registers",
-      "+test=reset_ports +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=reset_ports +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reg_port_fields +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

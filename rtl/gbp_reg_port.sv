@@ -27,6 +27,8 @@ module gbp_reg_port (
   logic        core_ack;
   logic        ack_seen;
   logic        capture;
+  logic        req_last;
+  logic        req_rise;
   logic        field_clk;
   logic        rdata_load;
   logic        rdata_clk;
@@ -62,11 +64,20 @@ module gbp_reg_port (
     end
   end
 
-  // Request fields, held without reset
+  // REQUEST FIELDS
+  // Taken at the first edge that sees reg_req, also inside the port's reset
+  // and while the last acknowledge is still being synchronised, because the
+  // master may change them after that edge. Neither register has a reset.
+  always_ff @(posedge clk_reg) begin
+    req_last <= reg_req;
+  end
+
+  assign req_rise = reg_req && !req_last;
+
   gbp_clock_gate u_field_gate (
     .clk      (clk_reg),
     .rst_n    (1'b1),
-    .enable   (capture),
+    .enable   (req_rise),
     .scan_en  (scan_en),
     .gated_clk(field_clk)
   );

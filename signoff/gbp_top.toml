@@ -121,7 +121,7 @@ reason = "core acknowledge back to clk_reg through the two-flop synchroniser u_r
 [[crossing]]
 scheme = "qualified"
 from = ["access_write$*", "access_address*", "access_data*"]
-reason = "request fields held by clk_reg from capture until the acknowledge falls, and used by the core only after u_request_sync has passed the request on"
+reason = "request fields loaded by clk_reg at the first edge that sees reg_req and held until the next request, and used by the core only after u_request_sync has passed the request on"
 
 [[crossing]]
 scheme = "qualified"

@@ -1643,6 +1643,189 @@ module gbp_top_tb;
     end
   endtask
 
+  // FIELD-CHANGING MASTER
+  // The master may change reg_we, reg_addr and reg_wdata once the port has
+  // seen reg_req. A read turns into a write of CTRL with START and DUMP set,
+  // and a write into a read, so that an access performed with the changed
+  // fields shows at the ports.
+  task automatic drive_other_fields(input bit write);
+    reg_we = ~write;
+    if (write) begin
+      reg_addr = 8'($urandom);
+      reg_wdata = $urandom;
+    end else begin
+      reg_addr = ADDRESS_CTRL | 8'($urandom_range(0, 3));
+      reg_wdata = $urandom | 32'h3;
+    end
+  endtask
+
+  // Raises reg_req at once, changes the fields after every edge from the
+  // first that sees it, lowers reg_req in the cycle after reg_ack rises and
+  // returns in the cycle after reg_ack falls, so the next request can follow
+  // without a gap.
+  task automatic reg_access_moving(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data);
+    int waited = 0;
+    access_abandoned = 0;
+    read_data = 'x;
+    if (reg_ack !== 1'b0 || rst_reg_n !== 1'b1) begin
+      fail("reg_ack high or the register port in reset when a request is raised");
+      return;
+    end
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    access_write = write;
+    master_active = 1;
+    request_core_cycle = core_cycle;
+    request_reg_cycle = reg_cycle;
+    ack_core_cycle = -1;
+
+    forever begin
+      reg_point();
+      waited++;
+      if (reg_ack === 1'b1) break;
+      drive_other_fields(write);
+      if (waited > ACK_LIMIT) begin
+        fail($sformatf("no reg_ack within %0d register cycles (%s of %02h)", ACK_LIMIT, write ? "write" : "read", address));
+        reg_req = 1'b0;
+        master_active = 0;
+        access_abandoned = 1;
+        last_read_known = 0;
+        return;
+      end
+    end
+
+    read_data = reg_rdata;
+    ack_core_cycle = core_cycle;
+    if (!write) begin
+      last_read_data = reg_rdata;
+      last_read_known = 1;
+    end else if (last_read_known) begin
+      writes_checked++;
+      if (reg_rdata !== last_read_data) begin
+        fail($sformatf("reg_rdata %08h during a write of %02h, expected %08h from the last read", reg_rdata,
+                       address, last_read_data));
+      end
+    end
+    reg_req = 1'b0;
+    drive_other_fields(write);
+
+    waited = 0;
+    do begin
+      reg_point();
+      waited++;
+      if (waited > ACK_LIMIT) begin
+        fail("reg_ack did not fall after reg_req was lowered");
+        break;
+      end
+    end while (reg_ack === 1'b1);
+    ack_fall_core_cycle = core_cycle;
+    ack_fall_reg_cycle = reg_cycle;
+    master_active = 0;
+    if (!write) reads_done++;
+  endtask
+
+  logic [31:0] sweeps_done_seen = 0;
+
+  // The sink holds bel_ready low in this test, so a dump that nobody asked
+  // for stays on bel_valid and in STATUS. It is then taken and checked as a
+  // cleared store, so that the next case starts idle.
+  task automatic check_nothing_started(input string when);
+    logic [31:0] status;
+    logic [31:0] done;
+    reg_read(ADDRESS_STATUS, status);
+    if (status !== 32'h1 || bel_valid !== 1'b0) begin
+      fail($sformatf("%s: STATUS %08h and bel_valid %b with no command written, expected 00000001 and 0", when, status,
+                     bel_valid));
+    end
+    reg_read(ADDRESS_SWEEPS_DONE, done);
+    if (done !== sweeps_done_seen) begin
+      fail($sformatf("%s: SWEEPS_DONE went from %08h to %08h with no start written", when, sweeps_done_seen, done));
+      sweeps_done_seen = done;
+    end
+    reg_expect(ADDRESS_RECORDS, 32'h0, {"RECORDS ", when});
+    if (status[3] === 1'b1 || bel_valid === 1'b1) begin
+      arm_dump(ZERO_DUMP);
+      sink_ready_percent = 100;
+      wait_dump_done(2000);
+      sink_ready_percent = 0;
+    end
+  endtask
+
+  // Fields changed after the first edge that sees reg_req, on requests raised
+  // in the first and second register cycle after a register-port reset, on
+  // one raised well after it, and on a run of back-to-back requests.
+  task automatic test_reg_port_fields();
+    int offsets [3] = '{1, 2, 12};
+    logic [31:0] data;
+    logic [31:0] sweeps;
+    int requests = 0;
+
+    sink_ready_percent = 0;
+    reg_write(ADDRESS_SWEEPS, 32'h3);
+
+    // first cycles after a register-port reset
+    foreach (offsets[i]) begin
+      string when;
+
+      reg_reset();
+      at_reg_cycle(reg_release_cycle + offsets[i], 0.2);
+      reg_access_moving(1'b0, ADDRESS_ID, 32'h0, data);
+      when = $sformatf("read of ID raised in register cycle %0d after a register-port reset", offsets[i]);
+      if (data !== ID_VALUE) fail($sformatf("%s gave %08h, expected %08h", when, data, ID_VALUE));
+      check_nothing_started({"after a ", when});
+      reg_expect(ADDRESS_SWEEPS, 32'h3, {"SWEEPS after a ", when});
+
+      reg_reset();
+      at_reg_cycle(reg_release_cycle + offsets[i], 0.2);
+      reg_access_moving(1'b1, ADDRESS_SWEEPS, 32'h9, data);
+      when = $sformatf("write of 9 to SWEEPS raised in register cycle %0d after a register-port reset", offsets[i]);
+      reg_expect(ADDRESS_SWEEPS, 32'h9, {"SWEEPS after a ", when});
+      check_nothing_started({"after a ", when});
+      reg_write(ADDRESS_SWEEPS, 32'h3);
+    end
+
+    // back to back, each request raised in the cycle after reg_ack falls
+    reg_access_moving(1'b1, ADDRESS_SWEEPS, 32'd100, data);
+    reg_access_moving(1'b0, ADDRESS_SWEEPS, 32'h0, data);
+    if (data !== 32'd100) fail($sformatf("back-to-back read of SWEEPS gave %08h, expected 00000064", data));
+    reg_access_moving(1'b0, ADDRESS_ID, 32'h0, data);
+    if (data !== ID_VALUE) fail($sformatf("back-to-back read of ID gave %08h, expected %08h", data, ID_VALUE));
+    reg_access_moving(1'b1, ADDRESS_SWEEPS, 32'd101, data);
+    reg_expect(ADDRESS_SWEEPS, 32'd101, "SWEEPS after a back-to-back write");
+    check_nothing_started("after back-to-back requests");
+
+    // longer random run, back to back
+    sweeps = 32'd101;
+    for (int i = 0; i < 24; i++) begin
+      case ($urandom_range(0, 3))
+        0: begin
+          reg_access_moving(1'b0, ADDRESS_ID, 32'h0, data);
+          if (data !== ID_VALUE) fail($sformatf("back-to-back request %0d: ID read as %08h", i, data));
+        end
+        1: begin
+          reg_access_moving(1'b0, ADDRESS_SWEEPS, 32'h0, data);
+          if (data !== sweeps) fail($sformatf("back-to-back request %0d: SWEEPS read as %08h, expected %08h", i, data, sweeps));
+        end
+        2: begin
+          reg_access_moving(1'b0, ADDRESS_STATUS, 32'h0, data);
+          if (data !== 32'h1) fail($sformatf("back-to-back request %0d: STATUS read as %08h, expected 00000001", i, data));
+        end
+        default: begin
+          sweeps = $urandom_range(2, 16'hFFFF);
+          reg_access_moving(1'b1, ADDRESS_SWEEPS, sweeps, data);
+        end
+      endcase
+      requests++;
+    end
+    reg_expect(ADDRESS_SWEEPS, sweeps, "SWEEPS after a back-to-back run");
+    check_nothing_started("after a back-to-back run");
+    $display("%0d back-to-back requests with fields changed after the first edge of each", requests + 4);
+    sink_ready_percent = 100;
+  endtask
+
   // MAIN
   initial begin
     int simulator_error_limit;
@@ -1691,6 +1874,7 @@ module gbp_top_tb;
       "reset_min":       test_reset_min();
       "reset_ports":     test_reset_ports();
       "registers":       test_registers();
+      "reg_port_fields": test_reg_port_fields();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
