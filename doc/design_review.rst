@@ -70,10 +70,13 @@ Serious findings
        cannot meet 1,536 cycles per sweep under any scheduler.
      - A message waits only if its source is an in-flight destination or its
        factor has a message in flight. Folds into one belief are applied in
-       issue order, with forwarding in the adder.
-     - The model's sweep time (1,536 cycles on the workload and on a
-       20-factor pose), the Murphi models, and ``FIGURE sweep_cycles 1536`` in
-       the top bench runs ``test=workload`` and ``test=hub20``.
+       issue order, with forwarding in the adder. The in-flight time is 15
+       slots against the pipeline's 13, and the window holds 20 edges.
+     - The model's sweep time (1,536 cycles on the workload, on a 20-factor
+       pose and on 5,000 seeded draws of each workload recipe,
+       ``model/workload.py --draws``), the Murphi models, and ``FIGURE
+       sweep_cycles 1536`` in the top bench runs ``test=workload`` and
+       ``test=hub20``.
    * - DR-7
      - A core reset in mid-sweep stops every enable of the in-flight table's
        clock gate, so the table keeps stale entries and the next sweep
@@ -135,7 +138,7 @@ Serious findings
        that no segment is longer than about 145 um. The feeders no longer
        chain their result buses. Beat 0 moves to cycle 10 of the issue slot
        and the message and belief writes to cycles 74 and 81. A message is
-       pending 75 cycles (13 slots), inside ``INFLIGHT_SLOTS`` of 20.
+       pending 75 cycles (13 slots), inside ``INFLIGHT_SLOTS`` of 15.
      - The model's sweep time with the mouth stages (1,536 cycles on the
        workload and on the 20-factor graph, ``model/workload.py`` and
        ``model/test_model.py``), and ``FIGURE sweep_cycles`` 1536 in the top

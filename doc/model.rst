@@ -96,12 +96,15 @@ largest interval between first issues of consecutive sweeps, in slots times
 issue slot, from ``TILE_LATENCY``, ``FMS_STAGES`` and the two channel-mouth
 stages, with the collector's extra result register and late belief write
 where the specification's rules call for them. It also gives the in-flight
-time and the fewest slots that cover it. ``store_conflicts()`` lists the
-accesses of one store that share a phase when a message is issued in every
-slot. The unit tests hold the present timing (tile beat 0 in cycle 10,
-message write in 74, belief write in 81, 13 slots in flight), check every
-tile latency from 48 to 96 cycles against ``INFLIGHT_SLOTS``, and show the
-conflict check failing at a latency of 62 without the extra register.
+time and the fewest slots that cover it, and the fewest ``INFLIGHT_SLOTS``
+whose issue history still holds a message when the collector looks it up.
+``store_conflicts()`` lists the accesses of one store that share a phase when
+a message is issued in every slot. The unit tests hold the present timing
+(tile beat 0 in cycle 10, message write in 74, belief write in 81, 13 slots
+in flight, 14 for the issue history), check every tile latency from 48 to 96
+cycles for store conflicts, check that ``INFLIGHT_SLOTS`` covers the tile
+latencies up to 73 cycles and no longer one, and show the conflict check
+failing at a latency of 62 without the extra register.
 
 Workload
 --------
@@ -115,31 +118,40 @@ weak one. The 20-factor case uses the same generator with eighteen forced
 loop closures.
 
 The sweep times below are printed by ``python3 model/workload.py`` with the
-package as it stands, one register stage at each channel mouth on the
-operand and on the result bus (``OPERAND_MOUTH_STAGES`` and
-``RESULT_MOUTH_STAGES`` of 1), ``SCHED_WINDOW`` 16 and ``INFLIGHT_SLOTS``
-20. The same script reports the message's pending time as 75 cycles, or at
-least 13 slots. The schedule depends on the mouth stages only through the
-in-flight time, and 20 slots still cover it, so the issue order is the one
-without the mouth stages and ``model/test_model.py`` checks the workload's
-1,536 cycles.
+package as it stands (``SCHED_WINDOW`` 20, ``INFLIGHT_SLOTS`` 15). The same
+script reports the message's pending time as 75 cycles, or at least 13
+slots. ``model/test_model.py`` checks the workload's 1,536 cycles.
 
 ================= ======= ====== ========= ================ ===========
 graph             max     mean   sweeps    ``SWEEP_CYCLES`` issue slots
                   degree  degree
 ================= ======= ====== ========= ================ ===========
-workload          13      4.0    4         1,536            1,034
-20-factor pose    20      4.0    4         1,536            1,035
+workload          13      4.0    4         1,536            1,028
+20-factor pose    20      4.0    4         1,536            1,030
 ================= ======= ====== ========= ================ ===========
 
-No slot is idle until the last sweep drains. The idle slots at the end (10
-and 11) fall after the last first issue, so they are outside the counter,
+No slot is idle until the last sweep drains. The idle slots at the end (4
+and 6) fall after the last first issue, so they are outside the counter,
 and a bench that divides the run's cycles by its sweeps sees them.
 
-The script also finds the smallest window that reaches 1,536 cycles for a
-few in-flight times. At the 13 slots that the pipeline needs it is 7 edges
-for the workload and 6 for the 20-factor graph, at 20 slots it is 10 and
-11, and at 21 slots it is 15 and 11.
+The script also finds the smallest window that reaches 1,536 cycles on each
+graph for a few in-flight times. At the 13 slots of the pending time it is 7
+edges for the workload and 6 for the 20-factor graph, at 14 and 15 slots it
+is 7 and 8, and at 16 slots it is 8 and 10.
+
+One graph says little about the window, because the sweep time depends on
+where the edges out of a high-degree pose fall in the edge order. With
+``--draws N`` the script also schedules seeds 0 to N - 1 of both recipes (11
+and 18 loop closures forced onto one pose), 4 sweeps each, at the package's
+sizes, and reports the largest ``SWEEP_CYCLES`` and the draws over 1,536
+cycles. ``python3 model/workload.py --draws 5000`` gives:
+
+=================== ======= ====================== =================
+recipe              draws   worst ``SWEEP_CYCLES`` over 1,536 cycles
+=================== ======= ====================== =================
+11 forced closures  5,000   1,536                  0
+18 forced closures  5,000   1,536                  0
+=================== ======= ====================== =================
 
 Tile vectors
 ------------

@@ -376,12 +376,18 @@ for other tile latencies, and neither applies at the present values:
 
 A message is pending from its source read in cycle 6 to its belief write in
 cycle 81, 75 cycles. A message issued k slots later reads its source belief
-in cycle 6k + 6, so k must be at least 13. Without the mouth stages the
-pending time was 73 cycles, also 13 slots. ``INFLIGHT_SLOTS`` is 20, which
-covers every tile latency up to the 96-cycle limit (at most 19 slots), so the
-two mouth stages leave the release, the issue order and the sweep time as
-they were. The reference model computes this timing from the parameters and
-gives the sweep times with the mouth stages (model document, Workload).
+in cycle 6k + 6, so k must be at least 13. The collector also takes each
+result's destination from the issue history, which holds the last
+``INFLIGHT_SLOTS - 1`` issues. It reads the arriving message's entry in cycle
+72 and the next older entry for the forward decision, so the history needs 13
+entries and ``INFLIGHT_SLOTS`` must be at least 14.
+
+``INFLIGHT_SLOTS`` is 15. This covers the present tile latency of 63 cycles
+and every latency up to 73 cycles. At 74 cycles the issue history would be
+one entry short, and from 77 cycles the pending time would also need 16
+slots. The 96-cycle limit on the tile latency would need 19. The reference
+model computes both needs from the parameters, and the collector checks them
+in simulation.
 
 Belief read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,6 +410,14 @@ of core cycles between the first issue of the previous sweep and the first
 issue of this one. ``SWEEP_CYCLES`` holds the largest such interval of the
 last start command. A full window of 128 factors takes 256 slots, or 1,536
 cycles, when no slot is idle.
+
+A message into a pose holds back every edge out of that pose for
+``INFLIGHT_SLOTS`` slots, and around a pose of high degree such edges gather
+at the head of the window. The in-flight time is therefore kept close to the
+pipeline's need, and the window is long enough to reach past such a group.
+With ``SCHED_WINDOW`` 20 and ``INFLIGHT_SLOTS`` 15 the model's
+``SWEEP_CYCLES`` is 1,536 on every one of 5,000 seeded draws of each workload
+recipe (model document, Workload).
 
 Floorplan
 ---------
@@ -1010,8 +1024,8 @@ name                     value meaning
 ``TILE_LATENCY``         63    first operand beat to change beat, both included
 ``TILE_INTERVAL``        48    cycles between messages into one tile
 ``SLOT_CYCLES``          6     cycles per scheduler slot
-``SCHED_WINDOW``         16    lookahead window of the scheduler, in edges
-``INFLIGHT_SLOTS``       20    slots from issue to release of a message
+``SCHED_WINDOW``         20    lookahead window of the scheduler, in edges
+``INFLIGHT_SLOTS``       15    slots from issue to release of a message
 ``OPERAND_MOUTH_STAGES`` 1     registers at each channel mouth on the operand bus
 ``RESULT_MOUTH_STAGES``  1     registers at each channel mouth on the result bus
 ======================== ===== ==================================================
@@ -1036,12 +1050,13 @@ Two Murphi models in ``formal/`` are run by ``make model``.
 Both leave out the arithmetic (a change adds one to a counter) and the store
 ports, and neither models resets.
 
-The channel-mouth stages change neither model. The scheduler model counts in
-slots and needs only that a message's writes land before its release. They
-land in the 13th slot after the issue, and the release comes after 20. The
-pipeline model counts from the result's arrival at the band, and the mouth
-stages move the read, the beats and the write together. Both were run again with the mouth stages in the RTL
-(``make model``), with no error in 9,614 and 13,985 states.
+Neither model depends on the RTL's window, in-flight time or mouth stages.
+The scheduler model counts in slots and needs only that a message's writes
+land before its release. In the RTL they land in the 13th slot after the
+issue, and the release comes after 15. The pipeline model counts from the
+result's arrival at the band, and the mouth stages move the read, the beats
+and the write together. ``make model`` finds no error in 9,614 and 13,985
+states.
 
 Verification of the resets
 --------------------------
@@ -1058,8 +1073,9 @@ its minimum low time.
 * The end of the clearing is seen at the port as the first cycle with
   ``fac_ready`` high. A register access that waited on a core reset must be
   acknowledged no more than four register cycles after it, which is the
-  time that the acknowledge takes to cross. The interface document gives no
-  latency for the handshake, so this allowance is the bench's own.
+  time that the acknowledge takes to cross. The interface document bounds
+  the handshake only outside resets and the clearing (Latencies), so this
+  allowance is the bench's own.
 
 =================== ========================================== ============================================
 run                 resets                                     checked at the ports
@@ -1076,6 +1092,11 @@ run                 resets                                     checked at the po
                     a random start; register port in a record, sweeps unchanged; a beat taken in the first
                     a sweep and each cycle of a read; core in  cycle after a register-port reset; the write
                     each core cycle of a write                 performed before the reset is cleared
+``reg_port_fields`` register port, with a read and a write     each access with the fields of the first edge
+                    raised 1, 2 and 12 register cycles after   that saw ``reg_req``, while the master changes
+                    the release; then none, with requests      them after it; no access or command unasked
+                    back to back from a master that answers
+                    within the cycle
 =================== ========================================== ============================================
 
 Both resets together in each cycle of a write are not run.

@@ -167,7 +167,7 @@ FIRST_BEAT_STAGE = 2        # destination read to the adder's first beat
 WRITE_AFTER_ADDER = 2       # third beat out of the adder to the belief write
 
 SlotTiming = namedtuple('SlotTiming', 'tile_beat extra late accesses message_write belief_write '
-                                      'inflight_cycles inflight_slots')
+                                      'inflight_cycles inflight_slots history_slots')
 
 
 def slot_timing(package, extra=None):
@@ -206,8 +206,13 @@ def slot_timing(package, extra=None):
     inflight_cycles = belief_write - source_read
     inflight_slots = inflight_cycles // slot + 1
     inflight_slots = max(inflight_slots, (message_write - source_read - 1) // slot + 1)
+
+    # The collector takes an arriving result's destination from the issue
+    # history two cycles before its message write, and the next older entry
+    # for the forward compare. The history holds INFLIGHT_SLOTS - 1 issues.
+    history_slots = (message_write - 2) // slot + 2
     return SlotTiming(tile_beat, extra, late, accesses, message_write, belief_write, inflight_cycles,
-                      inflight_slots)
+                      inflight_slots, history_slots)
 
 
 def store_conflicts(timing, slot_cycles):

@@ -400,14 +400,16 @@ def test_slot_timing():
     assert (timing.tile_beat, timing.message_write, timing.belief_write) == (10, 74, 81)
     assert timing.extra == 0 and timing.late == 0
     assert top.store_conflicts(timing, slot) == []
-    assert timing.inflight_cycles == 75 and timing.inflight_slots == 13
-    assert timing.inflight_slots <= package['INFLIGHT_SLOTS']
-    # every tile latency that the requirements allow keeps the slot free of
-    # store conflicts and inside the in-flight time
+    assert timing.inflight_cycles == 75 and timing.inflight_slots == 13 and timing.history_slots == 14
+    assert timing.inflight_slots <= package['INFLIGHT_SLOTS'] and timing.history_slots <= package['INFLIGHT_SLOTS']
+    # Every tile latency that the requirements allow keeps the slot free of
+    # store conflicts. INFLIGHT_SLOTS covers the tile latencies up to 73 cycles
+    # and no longer one.
     for latency in range(package['TILE_INTERVAL'], 97):
         timing = top.slot_timing(dict(package, TILE_LATENCY=latency))
         assert top.store_conflicts(timing, slot) == [], latency
-        assert timing.inflight_slots <= package['INFLIGHT_SLOTS'], latency
+        covered = max(timing.inflight_slots, timing.history_slots) <= package['INFLIGHT_SLOTS']
+        assert covered == (latency <= 73), latency
 
 
 def test_store_conflicts_found():
@@ -585,7 +587,7 @@ def test_delayed_execution_detects_hazard():
     issues = [top.Issue(slot, slot, 0, row) for slot, row in enumerate(rows)]
     for issue in issues:
         model.execute(issue.row)
-    delayed_execution(copy, issues, 20)
+    delayed_execution(copy, issues, model.package['INFLIGHT_SLOTS'])
     assert copy.beliefs != model.beliefs
 
 

@@ -1,3 +1,4 @@
+import argparse
 import math
 
 import numpy as np
@@ -156,7 +157,7 @@ def blocking_reasons(issues, idle_slot, rows, poses, sweeps, window, inflight_sl
     return reasons
 
 
-def sweep_report(workload, sweeps=4, windows=range(1, 33), inflight=(18, 19, 20, 21)):
+def sweep_report(workload, sweeps=4, windows=range(1, 33), inflight=(14, 15, 16)):
     from gbp_top_model import edge_order, read_package, schedule, slot_timing, sweep_intervals
     package = read_package()
     timing = slot_timing(package)
@@ -190,12 +191,43 @@ def sweep_report(workload, sweeps=4, windows=range(1, 33), inflight=(18, 19, 20,
         reaching = [size for size, time in zip(windows, times) if time <= 256 * slot_cycles]
         stable = [size for size in windows if all(t <= 256 * slot_cycles for s, t in zip(windows, times) if s >= size)]
         print('INFLIGHT_SLOTS %d: smallest SCHED_WINDOW reaching %d cycles %s, from which every larger one does %s; '
-              'times for 8..16: %s' % (slots, 256 * slot_cycles, reaching[:1], stable[:1],
-                                        times[7:16]))
+              'times for 8..24: %s' % (slots, 256 * slot_cycles, reaching[:1], stable[:1],
+                                        times[7:24]))
+
+
+def draw_report(seeds=range(1000), recipes=(HUB_LOOPS, 18), sweeps=4):
+    """SWEEP_CYCLES of the package's scheduler over seeded draws of each recipe."""
+    from gbp_top_model import edge_order, read_package, schedule, sweep_intervals
+    package = read_package()
+    window, inflight_slots, slot_cycles = package['SCHED_WINDOW'], package['INFLIGHT_SLOTS'], package['SLOT_CYCLES']
+    target = 2 * package['NUM_FACTORS'] * slot_cycles
+    results = {}
+    for hub_loops in recipes:
+        times = []
+        for seed in seeds:
+            workload = Workload(hub_loops=hub_loops, seed=seed)
+            poses = [(first, second) for first, second, _ in workload.factors]
+            rows = edge_order([1] * len(poses), len(poses))
+            issues, _ = schedule(rows, poses, sweeps, window, inflight_slots)
+            times.append((max(sweep_intervals(issues, sweeps, slot_cycles)), seed))
+        worst = max(times, key=lambda item: item[0])
+        over = sum(1 for time, _ in times if time > target)
+        results[hub_loops] = (worst, over, len(times))
+        print('hub_loops %d, seeds %d..%d, %d sweeps, SCHED_WINDOW %d, INFLIGHT_SLOTS %d: SWEEP_CYCLES worst %d '
+              '(seed %d), over %d on %d of %d draws'
+              % (hub_loops, min(seeds), max(seeds), sweeps, window, inflight_slots, worst[0], worst[1], target,
+                 over, len(times)))
+    return results
 
 
 if __name__ == '__main__':
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--draws', type=int, default=0, help='also report seeds 0 to DRAWS - 1 of both recipes')
+    arguments = parser.parse_args()
     print('workload graph')
     sweep_report(Workload())
     print('20-factor pose')
     sweep_report(Workload(hub_loops=18))
+    if arguments.draws:
+        print('seeded draws')
+        draw_report(range(arguments.draws))

@@ -12,8 +12,8 @@ package gbp_pkg;
   // TOP
   localparam int NUM_TILES = 8;
   localparam int SLOT_CYCLES = 6;
-  localparam int SCHED_WINDOW = 16;
-  localparam int INFLIGHT_SLOTS = 20;
+  localparam int SCHED_WINDOW = 20;
+  localparam int INFLIGHT_SLOTS = 15;
   localparam int OPERAND_MOUTH_STAGES = 1;  // band operand register to feeder
   localparam int RESULT_MOUTH_STAGES = 1;   // feeder result register to collector
   localparam int NUM_POSES = 64;

@@ -39,6 +39,7 @@ module gbp_scheduler
   localparam int WINDOW = SCHED_WINDOW;
   localparam int GROUPS = 4;
   localparam int LANES = WINDOW / GROUPS;
+  localparam int INDEX_BITS = $clog2(WINDOW);
   localparam int HEADER_LSB = 352;
 
   typedef struct packed {
@@ -284,15 +285,15 @@ module gbp_scheduler
   end
 
   // SELECTION in phase 4
-  logic       selected_valid;
-  logic [3:0] selected_index;
-  edge_t      selected_edge;
+  logic                  selected_valid;
+  logic [INDEX_BITS-1:0] selected_index;
+  edge_t                 selected_edge;
 
   always_comb begin
     selected_index = '0;
     for (int i = WINDOW - 1; i >= 0; i--) begin
       if (eligible[i]) begin
-        selected_index = 4'(i);
+        selected_index = INDEX_BITS'(i);
       end
     end
   end
@@ -331,7 +332,7 @@ module gbp_scheduler
     append = 1'b0;
     if (issue_valid) begin
       for (int i = 0; i < WINDOW - 1; i++) begin
-        if (4'(i) >= selected_index) begin
+        if (INDEX_BITS'(i) >= selected_index) begin
           window_next[i] = window[i + 1];
         end
       end
@@ -432,8 +433,8 @@ module gbp_scheduler
   end
 
   // SWEEP BOUNDARIES
-  // Copies of the sweep are told apart by a 5-bit tag, enough for the at most
-  // eight copies that the window can hold.
+  // Copies of the sweep are told apart by a 5-bit tag. A copy has at least two
+  // edges, so the window's edges belong to at most eleven copies.
   logic [4:0] started_tag;
 
   assign first_issue = issue_valid && selected_edge.copy == started_tag;
@@ -480,6 +481,10 @@ module gbp_scheduler
 
   // CHECKS
   always_ff @(posedge clk) begin
+    if (check_enable) begin
+      assert (WINDOW % GROUPS == 0 && WINDOW < 32)
+        else $error("scheduler: SCHED_WINDOW not a multiple of the groups or beyond the 5-bit count");
+    end
     if (check_enable && commit && selected_valid && !sequence_done) begin
       assert (look_state == LOOK_FULL)
         else $error("scheduler: lookahead edge not ready at the end of a slot");

@@ -21,6 +21,8 @@ module gbp_top_tb;
   localparam int SYNC_STAGES = 3;
   localparam int ACK_LIMIT = 200;             // register cycles, longer than a core reset and its clearing
   localparam int CROSSING_CYCLES = 20;        // core cycles, four register cycles for a request or acknowledge to cross
+  localparam int START_TO_FIRST_ISSUE = 132;  // core cycles at SCHED_WINDOW 20 (interface document, Latencies)
+  localparam int LAST_ISSUE_TO_END = 85;      // core cycles at INFLIGHT_SLOTS 15 (interface document, Latencies)
   localparam int ERROR_LIMIT = 20;
 
   // SCENARIO FILES
@@ -721,8 +723,10 @@ module gbp_top_tb;
 
   // The counter covers first issue to first issue. The whole command also
   // holds the idle slots that the model's schedule leaves after the last
-  // sweep's first issue, the drain of the last messages, up to two status
-  // polls, and a start that is allowed two tile frames before its first issue.
+  // sweep's first issue, the time from the start to its first issue and from
+  // its last issue to its end, and up to two status polls. The model's issue
+  // span ends one slot after the last issue, where the Latencies table of the
+  // interface document counts from the issue, so that slot is taken off.
   logic [31:0] issue_mem [0:8191];
   longint issue_span_cycles = -1;
   int     issue_sweeps = 0;
@@ -749,10 +753,14 @@ module gbp_top_tb;
     longint claimed = longint'(counter) * sweeps;
     longint tail = issue_span_cycles - longint'(model_counter) * issue_sweeps;
     longint slack = sweep_phase_cycles - claimed;
-    longint upper = tail + INFLIGHT_SLOTS * SLOT_CYCLES + 2 * TILE_INTERVAL + 2 * status_read_cycles;
+    longint upper = tail - SLOT_CYCLES + START_TO_FIRST_ISSUE + LAST_ISSUE_TO_END + 2 * status_read_cycles;
     longint lower = tail - 2 * status_read_cycles;
     $display("sweep phase: %0d core cycles for %0d sweeps (%0d a sweep), SWEEP_CYCLES %0d, model issue span %0d, status read %0d",
              sweep_phase_cycles, sweeps, sweep_phase_cycles / sweeps, counter, issue_span_cycles, status_read_cycles);
+    if (SCHED_WINDOW != 20 || INFLIGHT_SLOTS != 15) begin
+      fail($sformatf("the start latencies are given for SCHED_WINDOW 20 and INFLIGHT_SLOTS 15, not %0d and %0d",
+                     SCHED_WINDOW, INFLIGHT_SLOTS));
+    end
     if (issue_span_cycles < 0 || issue_sweeps != sweeps || slack > upper || slack < lower) begin
       fail($sformatf("the run took %0d cycles for %0d sweeps, against SWEEP_CYCLES %0d (allowed %0d to %0d more)",
                      sweep_phase_cycles, sweeps, counter, lower, upper));
