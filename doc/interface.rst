@@ -33,10 +33,11 @@ reset          minimum low time       clocks that must run
 ============== ====================== ===================================
 
 After ``rst_core_n`` is released the core clears its stores, which takes
-``INIT_CYCLES = 300`` core cycles at most. During the reset and the
-clearing, ``fac_ready`` and ``bel_valid`` are low and no register access
-completes (``reg_ack`` stays low). A register request that is waiting then
-completes afterwards. ``STATUS.INIT_DONE`` is set when the clearing ends.
+``INIT_CYCLES = 300`` core cycles at most. From the fourth ``clk_core``
+cycle of the reset until the clearing ends, ``fac_ready`` and ``bel_valid``
+are low, and a register access that the core has not yet performed waits. A
+register request that is waiting then completes afterwards.
+``STATUS.INIT_DONE`` is set when the clearing ends.
 
 A core reset alone:
 
@@ -49,7 +50,8 @@ A core reset alone:
 
 A register-port reset alone:
 
-* clears the handshake on both sides, so ``reg_ack`` falls;
+* clears the handshake on both sides, so ``reg_ack`` falls by the fourth
+  ``clk_reg`` cycle of the reset;
 * leaves the core registers, the stores and any command in progress alone.
   A write whose handshake is cut by the reset takes effect once or not at
   all, with the address and data that were presented with its request.
@@ -68,9 +70,10 @@ port            dir   description
 =============== ===== =================================================
 
 A beat is accepted in a cycle where ``fac_valid`` and ``fac_ready`` are both
-high. Value ``i`` of a beat (``i = 0..6``) is at bits ``[32i+63:32i+32]``,
-and beat ``j`` of a record carries values ``7j`` to ``7j+6`` of it. Values
-beyond the record's length are ignored.
+high. ``fac_valid`` may fall, and ``fac_data`` change, before a beat is
+accepted. Value ``i`` of a beat (``i = 0..6``) is at bits
+``[32i+63:32i+32]``, and beat ``j`` of a record carries values ``7j`` to
+``7j+6`` of it. Values beyond the record's length are ignored.
 
 Beat tag:
 
@@ -159,8 +162,9 @@ values 0 to 6 in Gaussian order and beat 1 values 7 and 8, with the unused
 value fields zero. The tag holds the pose in bits [5:0] and the beat number
 in bit 6, other bits zero. ``bel_last`` is high with beat 1 of pose 63.
 ``bel_data`` and ``bel_last`` hold their values while ``bel_valid`` is high
-and ``bel_ready`` is low. Because nothing else runs during a dump,
-backpressure changes only its timing.
+and ``bel_ready`` is low. Once raised, ``bel_valid`` stays high until its
+beat is taken, unless a core reset cuts the dump. Because nothing else runs
+during a dump, backpressure changes only its timing.
 
 Register port
 -------------
@@ -183,7 +187,7 @@ port captures the request's fields in the register clock domain when it
 first sees ``reg_req``, and performs the access with those captured values
 even if the master changes them later. ``reg_rdata`` is stable from the rise
 of ``reg_ack`` until it falls. After a write it keeps the data of the last
-read.
+read, or 0 after a register-port reset.
 
 Registers
 ~~~~~~~~~
@@ -200,8 +204,9 @@ address  name             type  reset     description
 0x18     ``RECORDS``      RO    0         [15:0] records applied
 ======== ================ ===== ========= ====================================
 
-Other addresses read as 0 and ignore writes. Writes to read-only registers
-are ignored, and ``CTRL`` reads as 0.
+Other addresses read as 0 and ignore writes. Bits outside a register's
+field read as 0 and ignore writes. Writes to read-only registers are
+ignored, and ``CTRL`` reads as 0.
 
 ``STATUS`` bits: 0 ``INIT_DONE``, 1 ``RECORD_BUSY`` (a record is open or
 being applied), 2 ``SWEEP_BUSY`` (a start is waiting or running), 3
@@ -218,21 +223,32 @@ requests a dump. A command is accepted when the core performs the write.
   therefore has no further effect while its command is still busy.
 * A command waits while a record is open or being applied. A record whose
   beat 0 is accepted in the same cycle as a command is accepted goes first.
+  This holds also for a beat 0 that abandons an open record.
 * While a command is waiting or running, no new record starts, so
   ``fac_ready`` is low except for the remaining beats of an open record.
 * When both are waiting, the sweeps run first, then the dump. A dump
   therefore holds every record accepted before its command and, if a start
-  was accepted before or with it, the result of those sweeps.
-* A start with ``SWEEPS = 0``, or with no valid factor, ends at once.
+  was accepted before or with it, the result of those sweeps. A start
+  accepted while a dump waits also runs first, and the dump holds its
+  result.
+* A start with ``SWEEPS = 0``, or with no valid factor, ends without an
+  issue.
 
 The sweep count is taken from ``SWEEPS`` when the start begins, not when
 ``CTRL`` is written. A command ends once its last message has left the
-in-flight set, about ``INFLIGHT_SLOTS`` slots after its last issue.
+in-flight set.
 
 ``SWEEP_CYCLES`` is cleared when a start begins, and then holds the largest
 interval between the first issues of consecutive sweeps, in core cycles,
-saturating at 0xFFFF. ``SWEEPS_DONE`` grows by ``SWEEPS`` when a start ends.
-``RECORDS`` counts records applied, including removals.
+saturating at 0xFFFF. ``SWEEPS_DONE`` grows, when a start ends, by the
+sweep count that the start took when it began. ``RECORDS`` counts records
+applied, including removals. ``SWEEPS_DONE`` and ``RECORDS`` wrap at 2^16.
+
+A sweep of 128 valid factors takes 1,536 cycles when a message is issued in
+every slot. A slot stays idle when every edge in the scheduler's window waits
+on a message in flight, which depends on the graph. On the model's 5,000
+draws of each of its two graph recipes (model document, Workload),
+``SWEEP_CYCLES`` never exceeded 1,536, and other graphs may read more.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -243,6 +259,29 @@ Requests that meet
 * A record and a command: the rules above fix the order.
 * A read of ``STATUS`` in the cycle that a command is accepted or ends may
   show either value.
+
+Latencies
+---------
+
+The maxima below hold outside resets and the clearing, and those of the
+records while no command waits. They are in ``clk_core`` cycles unless
+marked.
+
+======================================== ========================= ===========================
+from                                     to                        at most
+======================================== ========================= ===========================
+``reg_req`` rising                       ``reg_ack`` rising        5 ``clk_reg`` cycles
+last beat of a factor record             ``fac_ready`` high        32
+last beat of a prior record              ``fac_ready`` high        14
+last beat of a pose record               ``fac_ready`` high        135
+beginning of a start                     its first issue           132 (``SCHED_WINDOW`` 20)
+last issue of a start                    its end                   85 (``INFLIGHT_SLOTS`` 15)
+beginning of a start that issues nothing its end                   7
+beginning of a dump                      its first beat            4
+a beat taken                             the next beat of the dump 1, or 2 if ``bel_ready``
+                                                                   was low in the cycle
+                                                                   before the beat was taken
+======================================== ========================= ===========================
 
 Test
 ----
