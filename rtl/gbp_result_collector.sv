@@ -205,28 +205,60 @@ module gbp_result_collector
   end
 
   // ADDER OPERANDS, three values a beat
+  // The operand selects are registered one stage ahead, from the stage bits
+  // that move into the beat stages at the next edge, because decoding them in
+  // the beat's own cycle left too little of it for the adder's first stage.
+  // The latest beat stage that holds a valid update wins.
   logic [GAUSSIAN_BITS-1:0] fold_sum;
   logic [BEAT_BITS-1:0]     operand_a;
   logic [BEAT_BITS-1:0]     operand_c;
   logic                     operand_valid;
+  logic [2:0]               select_final;   // a from the new message
+  logic [2:0]               select_addend;  // a from the record's addend
+  logic [2:0]               select_forward; // c from the fold register
+  logic [2:0]               select_belief;  // c from the belief row
+
+  logic [2:0]               beat_next;      // beat stage b valid at the next edge, and no later one
+
+  logic [2:0]               beat_active;    // the same for the present cycle, for the checks
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      beat_next[b] = stage_valid[BEAT_STAGE + b - 1];
+      beat_active[b] = stage_valid[BEAT_STAGE + b];
+      for (int later = b + 1; later < 3; later++) begin
+        beat_next[b] = beat_next[b] && !stage_valid[BEAT_STAGE + later - 1];
+        beat_active[b] = beat_active[b] && !stage_valid[BEAT_STAGE + later];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_final <= '0;
+      select_addend <= '0;
+      select_forward <= '0;
+      select_belief <= '0;
+    end else begin
+      for (int b = 0; b < 3; b++) begin
+        select_final[b] <= beat_next[b] && stage_sweep[BEAT_STAGE + b - 1];
+        select_addend[b] <= beat_next[b] && !stage_sweep[BEAT_STAGE + b - 1];
+        select_forward[b] <= beat_next[b] && stage_forward[BEAT_STAGE + b - 1];
+        select_belief[b] <= beat_next[b] && !stage_forward[BEAT_STAGE + b - 1];
+      end
+    end
+  end
 
   always_comb begin
     operand_a = '0;
     operand_c = '0;
     for (int b = 0; b < 3; b++) begin
-      if (stage_valid[BEAT_STAGE + b]) begin
-        if (stage_sweep[BEAT_STAGE + b]) begin
-          operand_a = final_data[BEAT_BITS*b +: BEAT_BITS];
-        end else begin
-          operand_a = addend[BEAT_BITS*b +: BEAT_BITS]
-                    ^ {3{stage_negate[BEAT_STAGE + b], {(VALUE_BITS - 1){1'b0}}}};
-        end
-        if (stage_forward[BEAT_STAGE + b]) begin
-          operand_c = fold_sum[BEAT_BITS*b +: BEAT_BITS];
-        end else begin
-          operand_c = belief[BEAT_BITS*b +: BEAT_BITS];
-        end
-      end
+      operand_a |= {BEAT_BITS{select_final[b]}} & final_data[BEAT_BITS*b +: BEAT_BITS];
+      operand_a |= {BEAT_BITS{select_addend[b]}}
+                 & (addend[BEAT_BITS*b +: BEAT_BITS]
+                    ^ {3{stage_negate[BEAT_STAGE + b], {(VALUE_BITS - 1){1'b0}}}});
+      operand_c |= {BEAT_BITS{select_forward[b]}} & fold_sum[BEAT_BITS*b +: BEAT_BITS];
+      operand_c |= {BEAT_BITS{select_belief[b]}} & belief[BEAT_BITS*b +: BEAT_BITS];
     end
   end
 
@@ -296,6 +328,15 @@ module gbp_result_collector
 
       assert (sum_valid == {3{stage_valid[OUT_STAGE +: 3] != 3'd0}})
         else $error("collector: adder output out of step with the fold stages");
+
+      // The registered selects follow the beat stages they were decoded for.
+      for (int b = 0; b < 3; b++) begin
+        assert (select_final[b] == (beat_active[b] && stage_sweep[BEAT_STAGE + b])
+                && select_addend[b] == (beat_active[b] && !stage_sweep[BEAT_STAGE + b])
+                && select_forward[b] == (beat_active[b] && stage_forward[BEAT_STAGE + b])
+                && select_belief[b] == (beat_active[b] && !stage_forward[BEAT_STAGE + b]))
+          else $error("collector: operand select of beat stage %0d out of step", b);
+      end
 
       // A destination read meets a pending write to its row only when it
       // forwards from the update one slot ahead.
