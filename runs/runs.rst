@@ -15,8 +15,9 @@ is worse than at FF (-39.9 ps).
 Rows 024 and 026 give the placement stage's slack and the overflow of a
 trial global route of the placed database with ideal clocks; row 027 the
 global-route stage after the designed clock tree (the trial of its
-placement overflowed 74 tracks); row 028 the clock tree stage on a placement without hold repair. Run 025
-is the tile rebuilt from a clean checkout (its record, once its run ends).
+placement overflowed 74 tracks); row 028 the clock tree stage on a
+placement without hold repair; row 029 the global-route stage of the RTL
+of commit c1c02fc on tile views from run 025's clock tree stage.
 
 Run 020, a make rebuild of the top on commit f44ae82 and run 019's tile
 views, was stopped in its clock tree stage when its session ended; it
@@ -53,5 +54,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 026 top   trial global route +14.5  0       +9.5   1,380    n/a n/a      026_top_mouth_registers
 027 top   global route       -243.7 -44859  -110.6 175      n/a n/a      026_top_mouth_registers
 028 top   clock tree         +1.1   0       +3.8   n/a      n/a n/a      026_top_mouth_registers
+029 top   global route       -303.3 -51544  -210.3 171      n/a n/a      029_top_new_rtl
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 

@@ -1,0 +1,89 @@
+Top: register port, scheduler and collector changes through global route
+=========================================================================
+
+Run 029 takes the top's RTL of commit c1c02fc (register port fields taken
+at the first edge of ``reg_req``, ``SCHED_WINDOW`` 20 and ``INFLIGHT_SLOTS``
+15, registered operand selects in the result collector) from synthesis
+through global route with ``make top-grt`` at four threads in a scratch
+folder. The tile views are not the signed-off ones: they were written from
+the tile's clock-tree stage of run 025 with placement estimates of its
+wires, one corner a session (tile insertion delay 269.4 ps at SS against
+350.3 ps from run 021's routed views), so every figure below is an
+estimate on that abstract.
+
+Placement
+---------
+
+With the scheduler change alone the placed top read setup -41.0 ps at SS,
+with ideal clocks, and all 128 failing endpoints lay in the collector:
+``stage_valid[3]`` decoded the adder's operand selects in the beat's own
+cycle (300 ps through a BUFx16f and a BUFx12f to 96 bits) ahead of the
+adder's first stage::
+
+  u_result_collector.stage_valid[3]$_SDFF_PN0_ -> u_result_collector.g_lane[1].u_fms.fms_s1_shifted[0]$_DFF_P_   -41.0 ps
+
+The collector now registers those selects one stage ahead (commit
+c1c02fc). The placement of the final netlist reads:
+
+========================= ============ =========
+figure                    before       run 029
+========================= ============ =========
+setup at SS, ps           -41.0        +21.3
+failing endpoints at SS   128          0
+hold at FF, ps (ideal)    -19.5        -19.5
+cells                     57,446       57,317
+utilisation               77.7%        77.7%
+========================= ============ =========
+
+Clock tree
+----------
+
+The designed tree set the register target at 569 ps at SS (tile clock
+pins 299.6 ps). The 513 port registers lie within 18.2 ps of the mean
+arrival of the 12,389 registers (571.1 ps). The stage then read setup
++17.1 ps at SS and hold -0.5 ps at FF on placement estimates, with 67,974
+cells (78.6%), after adding 8,489 hold buffers at 3,935 endpoints::
+
+  [INFO RSZ-0046] Found 3935 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 8489 hold buffers.
+
+A scratch tally of the chain ends puts 3,511 of them before logic gates,
+about 2,500 on scan inputs (``SI``) of band registers (record unit,
+collector, belief and operand registers) and 683 on SRAM write-data
+inputs. The scan inputs take them because the flow leaves ``scan_en``
+free, so that shift paths get hold repair, and a shift path from a flop's
+output to the next flop's ``SI`` is short. Whether stitching the chains by
+clock unit would save them was not tried.
+
+Global route
+------------
+
+The global route overflowed 171 tracks, all horizontal, nearly all at the
+four channel mouths (sum of the congestion report by 20 um square):
+48 at the C12 west mouth (x 140 to 160 um, y 80 to 120 um), 30 at the
+C12 east mouth, 25 and 18 at the C34 mouths, the rest over the tiles
+beside them. On the global routes the stage reads setup -303.3 ps at SS
+(-51.5 ns in all) and hold -179.6 ps at SS and -210.3 ps at FF.
+
+* Hold: a leaf of the collector's beat-1 sum gate
+  (``clknet_3_3_0_u_result_collector.g_sum_beat[1].sum_clk``, 10
+  registers over 46 x 28 um, 73.4 um of half perimeter beside the C12
+  mouths) has guides mostly on M2 and M3 and reads 181.8 ps of wire
+  delay and 547 ps of slew at FF, so its registers are clocked 289 ps
+  after their neighbours of beat 0 and the shift path between them fails
+  by 210.3 ps.
+* Setup: ``record_belief_write`` into a belief SRAM's write data, through
+  a placement buffer (BUFx3, 26 loads, 345.7 ps) and a NAND2x1 driving
+  38.3 fF (625.6 ps of slew) towards the SRAM pins.
+
+.. image:: images/029_top_grt.png
+   :width: 600
+
+The picture (global-route database) shows the band's logic packed into
+its southern half around the C12 mouths and the lower SRAM tier, with the
+northern half nearly empty.
+
+Not done: detailed routing (the route is not ready for it), a trial route
+without the tree to split the overflow between the placement and the
+tree's buffers, and any change of the mouth region's placement density.
+The next run should take the routed tile views of run 025.

@@ -75,10 +75,24 @@ placement and global route, not yet routed in detail:
 - The specification derives the top's routing budget, the longest wire
   before routing (150 um), the clock tree's insertion delay and OCV, and
   the power grid's IR split.
+- The top's RTL changed again (commits 35aa783 to c1c02fc): the register
+  port takes a request's fields at the first `clk_reg` edge that sees
+  `reg_req`; the scheduler holds 20 edges and releases a message after 15
+  slots, so that the model's sweep time is 1,536 cycles on every one of
+  5,000 draws of each workload recipe; the collector registers its
+  adder's operand selects. Run 029 took this RTL through global route on
+  tile views from run 025's clock tree stage: placed setup +21.3 ps at
+  SS (-41.0 ps before the collector change), after the tree +17.1 ps at
+  SS and -0.5 ps hold at FF with 8,489 hold buffers, and a global route
+  that overflows 171 tracks at the four channel mouths and reads setup
+  -303.3 ps at SS and hold -210.3 ps at FF on its routes, where a clock
+  leaf beside the C12 mouths detours. It is not ready for detailed
+  routing.
 
 RTL freeze was declared at commit 3e23e46 (below); the RTL has since
-changed for review case R3-1 and for the reset check's finding, each
-named in its commit. Every open item stands in `signoff/pending` with its
+changed for review case R3-1, for the reset check's finding, for the
+register port's field capture, for the sweep time on drawn graphs and
+for the collector's placed timing, each named in its commit. Every open item stands in `signoff/pending` with its
 figure.
 
 ![Top, revision 2](runs/images/027_top_place.png)
@@ -118,7 +132,7 @@ routed.
 | | | top 77 pins over at SS, worst 628.4 ps | 023 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 015 |
 | tile interval | 48 cycles | 48 cycles | 015 |
-| sweep time, 128 factors | 1,536 cycles | 1,536 cycles, with the channel-mouth stage (model and top bench, workload run, commit c6a4241) | 027 RTL |
+| sweep time, 128 factors | 1,536 cycles | 1,536 cycles in the top bench's workload and hub20 runs; in the model 1,536 on every one of 5,000 draws of each workload recipe (`python3 model/workload.py --draws 5000`), commit dec17cb | dec17cb RTL |
 | stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 789.0 to 844.0 ps (routed, extracted, `make check-stage-balance`) | 021 |
 | tile utilisation | 58%, routed | 58.8% (5,970.9 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 021 |
 | SLVT share | at most 35% a level | tile 8.54% of 47,243 cells, top 4.32% of 72,168 (`make check-vt`) | 021, 023 |
@@ -164,8 +178,19 @@ level, is checked by CI on every commit.
   stage when this was written, and its sign-off run is not in. The top's
   runs 026 to 028 use run 021's tile views.
 - The RTL changed after freeze for review case R3-1 (the channel-mouth
-  stage) and for the reset check's finding (the feeders' `op_dir` reset),
-  both named in their commits. The tile's RTL did not change.
+  stage), for the reset check's finding (the feeders' `op_dir` reset), for
+  the register port (fields taken at the first edge of `reg_req`), for the
+  sweep time (`SCHED_WINDOW` 20, `INFLIGHT_SLOTS` 15) and for the
+  collector's operand selects, each named in its commit. The tile's RTL did
+  not change; its vectors 126 to 155, taken from the workload, did.
+- `INFLIGHT_SLOTS` 15 covers tile latencies up to 73 cycles, not the
+  96 cycles that the requirements allow a tile; a slower tile would need
+  16 to 19 slots (specification, Sweeps and the scheduler). The sweep time
+  is shown on drawn graphs of the model's two recipes only, and the
+  interface document says that other graphs may take longer.
+- The top's clock tree stage adds about 8,500 hold buffers (run 029), about
+  2,500 of them on scan inputs, since the flow leaves `scan_en` free;
+  stitching the chains by clock unit was not tried.
 - The views of both levels fail `make check-liberty` (`liberty_views` in
   `signoff/pending`): `write_timing_model` gives each output one
   clock-to-output table, so a view's earliest output arrival is up to
@@ -212,7 +237,12 @@ level, is checked by CI on every commit.
 - Both resets together in each cycle of a register write are not run by
   the top bench; the bench's allowance of 20 core cycles for a held
   access to be acknowledged after the store clearing is its own, since
-  the interface document gives no latency for the handshake.
+  the interface document bounds the handshake only outside resets and the
+  clearing.
+- The interface document's latency maxima were read from the RTL and
+  measured in a scratch simulation; the top bench holds only the start's
+  first issue and the end after the last issue to them (in the workload
+  run's total time), and the others to larger allowances of its own.
 - The slew stage's detailed route walks the whole design each round,
   however few nets it splits (about 20 minutes on the tile for one
   buffer).
