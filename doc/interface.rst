@@ -216,7 +216,9 @@ Commands
 ~~~~~~~~
 
 Writing 1 to ``CTRL.START`` requests ``SWEEPS`` sweeps, and ``CTRL.DUMP``
-requests a dump. A command is accepted when the core performs the write.
+requests a dump. A command is accepted when the core performs the write,
+and begins in the next cycle, or in the cycle after the record or command
+that it waits for ends.
 
 * A start written while a start is waiting or running is ignored, and so is
   a dump written while a dump is waiting or running. A repeated write
