@@ -83,7 +83,13 @@ The picture (global-route database) shows the band's logic packed into
 its southern half around the C12 mouths and the lower SRAM tier, with the
 northern half nearly empty.
 
-Not done: detailed routing (the route is not ready for it), a trial route
-without the tree to split the overflow between the placement and the
-tree's buffers, and any change of the mouth region's placement density.
+A trial global route of the placed database (ideal clocks, the stage's
+layer adjustments, ten overflow iterations, in a scratch session)
+overflowed 79 tracks, 65 of them at the mouths, against 171 and 143 after
+the tree. The tree and its 8,489 hold buffers, most of them on band
+registers and SRAM inputs near the mouths, thus account for more than
+half of the overflow.
+
+Not done: detailed routing (the route is not ready for it), and any change
+of the hold repair or of the mouth region's placement density.
 The next run should take the routed tile views of run 025.
