@@ -90,6 +90,47 @@ the tree. The tree and its 8,489 hold buffers, most of them on band
 registers and SRAM inputs near the mouths, thus account for more than
 half of the overflow.
 
-Not done: detailed routing (the route is not ready for it), and any change
-of the hold repair or of the mouth region's placement density.
+Run 030: no hold margin before routing
+--------------------------------------
+
+Run 030 repeats run 029's clock tree and global route on the same
+placement, in a scratch session with the stages' scripts, with the tree
+stage's hold margin at 0 ps instead of 10 ps. Hold is repaired again on
+the routed extraction with its own margins, so the buffers that the
+margin adds on placement estimates buy nothing there but congestion.
+
+============================== ========== ==========
+figure                         run 029    run 030
+============================== ========== ==========
+hold endpoints repaired        3,935      2,608
+hold buffers added             8,489      5,055
+after the tree, setup at SS    +17.1      +17.1
+after the tree, hold at FF     -0.5       -7.2
+cells after the tree           67,974     64,540
+overflow, tracks               171        105
+at the mouths                  143        84
+global route, setup at SS      -303.3     -259.7
+total, ns                      -51.5      -33.9
+global route, hold at FF       -210.3     -179.9
+============================== ========== ==========
+
+The flow now repairs hold to 0 ps at the top's tree stage (commit of this
+record). Run 030's worst hold on the global routes is no longer a leaf:
+``u_mouth2.operand_data[508]`` into ``u_feeder2.op_data[508]`` reads
+-179.9 ps at FF because the feeder's clock arrives 238 ps after the
+mouth's. The trunk's segment from the C12 node to the C34 node
+(``clock_trunk_1`` into ``clock_trunk_2``) alone reads 148.6 ps at FF on
+the global routes, for a net of 79.1 fF whose guides (mostly M5, about
+466 um for 287.8 um of half perimeter) join the C12 node, both C12
+mouth buffers, the spur and the C34 node. The tree stage balanced the
+units on placement estimates with M5's resistance, and the band's units
+leave the trunk at the C12 node while the C34 feeders pass that segment,
+so its error on the routes goes straight into the skew between them. The
+worst setup path is the collector's registered ``select_forward[0]``
+into the adder's first stage (-259.7 ps at SS), which passed placement
+and the tree; it was not traced further.
+
+Not done: detailed routing (neither route is ready for it), balancing the
+tree on global-route estimates or giving the trunk a wider rule, and any
+change of the mouth region's placement density.
 The next run should take the routed tile views of run 025.

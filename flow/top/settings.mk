@@ -81,10 +81,16 @@ DONT_USE := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
 # at SS reaches 290 ps of slew at about 234 um of M4 and M5 wire, and
 # routed nets run up to 1.4 times their placed length (the specification's
 # routing resources).
-PLACE_VARS := SETUP_MARGIN HOLD_MARGIN DONT_USE MAX_WIRE_LENGTH
+PLACE_VARS := SETUP_MARGIN DONT_USE MAX_WIRE_LENGTH
 SETUP_MARGIN := 20
-HOLD_MARGIN := 10
 MAX_WIRE_LENGTH := 150
+
+# Hold is repaired after the tree to 0 ps on placement estimates, and again
+# with margin on the routed extraction (ECO_HOLD_MARGIN and later). With a
+# margin of 10 ps here the tree stage added 8,489 hold buffers, mostly in
+# the band beside the channel mouths, and the global route overflowed 171
+# tracks; with none, 5,055 and 105 (runs 029 and 030).
+HOLD_MARGIN := 0
 
 # CLOCK TREE
 # Both clocks' trees run on M4 to M6. A placed trunk of CLOCK_TRUNK_BUFFER
