@@ -8,7 +8,7 @@ through global route with ``make top-grt`` at four threads in a scratch
 folder. The tile views are not the signed-off ones: they were written from
 the tile's clock-tree stage of run 025 with placement estimates of its
 wires, one corner a session (tile insertion delay 269.4 ps at SS against
-350.3 ps from run 021's routed views), so every figure below is an
+352.9 ps in run 025's routed slow view), so every figure below is an
 estimate on that abstract.
 
 Placement

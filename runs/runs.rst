@@ -12,7 +12,8 @@ Rows 022 and 023 give the sign-off runs' figures on the final top, and
 the overflow of the eco stage's fresh global route; row 022's hold at SS
 is worse than at FF (-39.9 ps).
 
-Rows 024 and 026 give the placement stage's slack and the overflow of a
+Row 025 is the tile rebuilt by make from a clean checkout on the current
+flow, with its whole sign-off run. Rows 024 and 026 give the placement stage's slack and the overflow of a
 trial global route of the placed database with ideal clocks; row 027 the
 global-route stage after the designed clock tree (the trial of its
 placement overflowed 74 tracks); row 028 the clock tree stage on a
@@ -52,6 +53,7 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 022 top   sign-off run       -137.0 -1766   -11.2  578      0   108,617  022_top_leaf_rework
 023 top   sign-off run       -192.7 -1438   -5.9   578      0   108,627  023_top_fix
 024 top   trial global route +19.3  0       +8.9   302      n/a n/a      024_top_floorplan_band
+025 tile  sign-off run       +30.1  0       +6.1   0        0   5,965    025_tile_clean_rebuild
 026 top   trial global route +14.5  0       +9.5   1,380    n/a n/a      026_top_mouth_registers
 027 top   global route       -243.7 -44859  -110.6 175      n/a n/a      026_top_mouth_registers
 028 top   clock tree         +1.1   0       +3.8   n/a      n/a n/a      026_top_mouth_registers
