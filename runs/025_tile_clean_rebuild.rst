@@ -58,10 +58,11 @@ The project's own checks on the same build: ``check-scan`` (shift through
 all chains), ``check-stage-balance`` (9 stages, 792.4 to 858.0 ps),
 ``check-abstract``, ``check-pin-list`` and ``check-vt`` pass.
 ``check-liberty`` fails as before (``liberty_views`` in
-``signoff/pending``): at FF each output's earliest arrival reads up to
-12.8 ps later in the view than in the netlist (606 of 612 arcs), and four
-latest arrivals up to 10.2 ps early; setup, hold and insertion arcs
-agree.
+``signoff/pending``): each output's earliest arrival reads later in the
+view than in the netlist by up to 23.6 ps at SS (610 of 612 arcs over the
+5 ps bound), 17.1 ps at TT and 12.8 ps at FF, and the latest arrival up
+to 20.5 ps early at SS (182 arcs); setup, hold and insertion arcs agree
+at every corner.
 
 .. image:: images/025_tile_final.png
    :width: 600

@@ -7,13 +7,13 @@ gbp_tile,core_area_um2,10161.7
 gbp_tile,die_area_um2,10596.5
 gbp_tile,excepted_endpoints,0
 gbp_tile,exceptions,2
-gbp_tile,hold_slack_ns,0.008636
+gbp_tile,hold_slack_ns,0.006087
 gbp_tile,period_ns,1
-gbp_tile,power_mw,10.1233
-gbp_tile,setup_slack_ns,0.016436
+gbp_tile,power_mw,10.1189
+gbp_tile,setup_slack_ns,0.03007
 gbp_tile,synth_cells,38255
 gbp_tile,timed_endpoints,20084
-gbp_tile,wire_length_um,328154
+gbp_tile,wire_length_um,327918
 gbp_top,bench_sweep_cycles,1536
 gbp_top,cell_area_um2,9233.88
 gbp_top,core_area_um2,138712

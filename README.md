@@ -202,10 +202,10 @@ level, is checked by CI on every commit.
 - The views of both levels fail `make check-liberty` (`liberty_views` in
   `signoff/pending`): `write_timing_model` gives each output one
   clock-to-output table, so a view's earliest output arrival is up to
-  23.6 ps (tile) or 42.4 ps (top) later than the netlist's at SS, which
-  makes hold at the next level optimistic; the tile's latest
-  clock-to-output reads up to 21.8 ps early, and the top's minimum
-  insertion leaves out the tiles' trees. No fix is in the flow.
+  23.6 ps (tile, run 025) or 42.4 ps (top, run 023) later than the
+  netlist's at SS, which makes hold at the next level optimistic; the
+  tile's latest clock-to-output reads up to 20.5 ps early, and the top's
+  minimum insertion leaves out the tiles' trees. No fix is in the flow.
 - The record unit's fourth slot gate subtree detoured on run 022's routed
   top, and three factor-store SRAMs found no early enough tap there. Both
   belong to the clock tree of the first floorplan; the designed tree of
