@@ -134,3 +134,50 @@ Not done: detailed routing (neither route is ready for it), balancing the
 tree on global-route estimates or giving the trunk a wider rule, and any
 change of the mouth region's placement density.
 The next run should take the routed tile views of run 025.
+
+Run 031: the signed-off tile's views
+------------------------------------
+
+Run 031 is the top built by make in the main build folder from synthesis
+through global route (``make top-grt THREADS=4``, commit 91c72ee, the tree
+stage's hold margin at 0 ps) on run 025's routed tile views (insertion
+352.9 ps at SS). The tree set the register target at 641 ps at SS, and
+the 513 port registers lie within 33.7 ps of the mean arrival. The tree
+stage's hold repair stopped short this time::
+
+  [INFO RSZ-0046] Found 2775 endpoints with hold violations.
+  [WARNING RSZ-0066] Unable to repair all hold violations.
+  [INFO RSZ-0032] Inserted 771 hold buffers.
+
+============================== ========== ==========
+figure                         run 030    run 031
+============================== ========== ==========
+placed setup at SS, ps         +21.3      +21.1
+after the tree, setup at SS    +17.1      +17.2
+after the tree, hold at FF     -7.2       -11.7
+hold buffers at the tree       5,055      771
+cells after the tree           64,540     65,379
+overflow, tracks               105        87
+at the mouths                  84         56
+global route, setup at SS      -259.7     -260.5
+total, ns                      -33.9      -19.3
+global route, hold at FF       -179.9     -188.5
+global route, hold at SS       -197.1     -215.5
+============================== ========== ==========
+
+Why the repair stopped after 771 buffers with -9.6 ps left was not
+traced. The global route's misses have the same two causes as run 030's:
+
+* Hold: ``u_mouth1.operand_data`` into ``u_feeder1.op_data`` (-188.5 ps at
+  FF), the mouth's and the feeder's clock units parting on the global
+  routes.
+* Setup: the collector's registered ``select_forward[1]`` into the adder's
+  first stage (-260.5 ps at SS). A placement buffer (BUFx2, 11 loads,
+  44.9 fF) leaves 288.7 ps of slew on the select, the next OA22x2 takes
+  349.0 ps, and the launch clock arrives 100.1 ps after the capture clock
+  (666.4 against 566.3 ps).
+
+.. image:: images/031_top_grt.png
+   :width: 600
+
+Not done: detailed routing, which these misses and the overflow rule out.

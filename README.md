@@ -87,8 +87,15 @@ placement and global route, not yet routed in detail:
   SS and -0.5 ps hold at FF with 8,489 hold buffers, and a global route
   that overflows 171 tracks at the four channel mouths and reads setup
   -303.3 ps at SS and hold -210.3 ps at FF on its routes, where a clock
-  leaf beside the C12 mouths detours. It is not ready for detailed
-  routing.
+  leaf beside the C12 mouths detours. Without hold margin at the tree
+  stage, now the flow's setting, the same placement took 5,055 hold
+  buffers and overflowed 105 tracks (run 030). Built by make on run 025's
+  routed tile views (run 031, commit 91c72ee), the top reads setup
+  +17.2 ps at SS and hold -11.7 ps at FF after the tree, and on its
+  global routes an overflow of 87 tracks (56 at the mouths), setup
+  -260.5 ps at SS in the collector and hold -188.5 ps at FF from mouth 1
+  into feeder 1, both from clock units that part on the routes. It is not
+  ready for detailed routing.
 
 RTL freeze was declared at commit 3e23e46 (below); the RTL has since
 changed for review case R3-1, for the reset check's finding, for the
@@ -172,7 +179,9 @@ level, is checked by CI on every commit.
 - The top is not signed off. Its last whole sign-off run (run 023) is on
   the first floorplan and the RTL before the channel-mouth stage, and its
   slack, clocks and electrical misses stand in `signoff/pending`. The top
-  on the revised floorplan and RTL has not been routed (runs 024 to 027).
+  on the revised floorplan and RTL has not been routed in detail (runs
+  024 to 031); its best global route (run 031) misses setup by 260.5 ps
+  and hold by 188.5 ps on the global routes' estimates.
 - The tile is signed off on run 025's build, made by make in an empty
   build folder on the current flow. The top's runs 026 to 028 used run
   021's tile views, and runs 029 and 030 views written from run 025's
