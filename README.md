@@ -103,9 +103,9 @@ register port's field capture, for the sweep time on drawn graphs and
 for the collector's placed timing, each named in its commit. Every open item stands in `signoff/pending` with its
 figure.
 
-![Top, revision 2](runs/images/027_top_place.png)
+![Top, revision 2](runs/images/031_top_grt.png)
 
-The top on floorplan revision 2 after placement (run 027): eight tiles in
+The top on floorplan revision 2 after global route (run 031): eight tiles in
 two columns of four, the store band between them with the factor and
 message SRAM tiers at the channel mouths, the mouth registers along both
 band edges and the feeder registers in rows along the channels. Flops are
