@@ -4,7 +4,9 @@ module gbp_tile_tb;
 
   import gbp_pkg::*;
 
-  localparam int MAX_MESSAGES = 512;
+  localparam int MAX_MESSAGES = 1024;
+  localparam int HAND_CASE_SLOTS = 32;
+  localparam int PIVOT_SWEEP_MESSAGES = 500;
   localparam int BEATS = 5;
   localparam int RESULT_LIMIT = 200;          // cycles from beat 0 to the change, before a result counts as lost
   localparam int QUIET_CYCLES = 120;
@@ -44,7 +46,7 @@ module gbp_tile_tb;
 
   // MESSAGE TABLE
   // Entries below file_count come from the model's vectors, the rest are
-  // worked by hand in this bench.
+  // worked out in this bench.
   logic [31:0]              count_file [0:0];
   logic                     dir_file [0:MAX_MESSAGES-1];
   logic [ROW_BITS-1:0]      op_file [0:BEATS*MAX_MESSAGES-1];
@@ -260,6 +262,132 @@ module gbp_tile_tb;
     add_hand_case("subnormals", 1'b0, belief, zero9, factor, old, expect_new, expect_change);
   endtask
 
+  // ARITHMETIC CASES
+  function automatic int joint_position(input logic direction, input int i, input int j);
+    int first = direction ? (i + 3) % 6 : i;
+    int second = direction ? (j + 3) % 6 : j;
+    return (first <= second) ? factor_position(first, second) : factor_position(second, first);
+  endfunction
+
+  function automatic int vector_position(input logic direction, input int i);
+    return direction ? (i + 3) % 6 : i;
+  endfunction
+
+  // -2^(position - 46), the rounding error of a product of two significands
+  // 1 + 2^(m-23) and 1 + 2^(n-23) with m + n = position
+  function automatic logic [31:0] rounding_error(input int position);
+    return {1'b1, 8'(81 + position), 23'd0};
+  endfunction
+
+  // Correctly rounded 1/x of a normal x. The quotient of a significand other
+  // than a power of two never ends, so rounding up on the first bit below the
+  // significand is round to nearest.
+  function automatic logic [31:0] reciprocal(input logic [31:0] x);
+    logic [63:0] quotient;
+    logic [23:0] rounded;
+    int exponent;
+    if (x[22:0] == 23'd0) begin
+      rounded = 24'h80_0000;
+      exponent = 254 - int'(x[30:23]);
+    end else begin
+      quotient = (64'd1 << 48) / {40'd0, 1'b1, x[22:0]};
+      rounded = 24'((quotient + 64'd1) >> 1);
+      exponent = 253 - int'(x[30:23]);
+    end
+    if (exponent <= 0) begin
+      return {x[31], 31'd0};
+    end
+    return {x[31], 8'(exponent), rounded[22:0]};
+  endfunction
+
+  // A destination entry of +0 less r * 1, which is +0 for a flushed r
+  function automatic logic [31:0] exposed(input logic [31:0] r);
+    return (r[30:0] == 31'd0) ? P0 : {~r[31], r[30:0]};
+  endfunction
+
+  // Source pivots of 1 and couplings 1 + 2^(m-23) from source variable 0 to
+  // the destination variables. Each destination entry and information value
+  // holds the rounded product of its two terms, so every update of the first
+  // pivot step cancels all but that product's exact rounding error.
+  task automatic add_product_error_case(input logic direction, input int offset [3], input int eta_offset);
+    logic [31:0] zero9 [9];
+    logic [31:0] factor [27];
+    logic [31:0] expect_new [9];
+    foreach (zero9[i]) zero9[i] = P0;
+    foreach (factor[i]) factor[i] = P0;
+    for (int k = 0; k < 3; k++) begin
+      factor[joint_position(direction, k, k)] = ONE;
+    end
+    factor[vector_position(direction, 0)] = ONE | (32'd1 << eta_offset);
+    for (int m = 0; m < 3; m++) begin
+      factor[joint_position(direction, 0, m + 3)] = ONE | (32'd1 << offset[m]);
+      factor[vector_position(direction, m + 3)] = ONE + (32'd1 << offset[m]) + (32'd1 << eta_offset);
+      for (int n = m; n < 3; n++) begin
+        factor[joint_position(direction, m + 3, n + 3)] = ONE + (32'd1 << offset[m]) + (32'd1 << offset[n]);
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      expect_new[i] = rounding_error(offset[i] + eta_offset);
+    end
+    expect_new[3] = rounding_error(2 * offset[0]);
+    expect_new[4] = rounding_error(offset[0] + offset[1]);
+    expect_new[5] = rounding_error(offset[0] + offset[2]);
+    expect_new[6] = rounding_error(2 * offset[1]);
+    expect_new[7] = rounding_error(offset[1] + offset[2]);
+    expect_new[8] = rounding_error(2 * offset[2]);
+    add_hand_case($sformatf("product error %0d %0d %0d %0d, dir %0d", offset[0], offset[1], offset[2], eta_offset,
+                            direction), direction, zero9, zero9, factor, zero9, expect_new, expect_new);
+  endtask
+
+  // A coupling of 1 from each source pivot to its own destination variable,
+  // all else +0. The three pivot steps then leave the negated reciprocals in
+  // the destination's L00, L11 and L22.
+  task automatic add_pivot_case(input string name, input logic direction, input logic [31:0] pivot [3]);
+    logic [31:0] zero9 [9];
+    logic [31:0] factor [27];
+    logic [31:0] expect_new [9];
+    foreach (zero9[i]) zero9[i] = P0;
+    foreach (factor[i]) factor[i] = P0;
+    for (int k = 0; k < 3; k++) begin
+      factor[joint_position(direction, k, k)] = pivot[k];
+      factor[joint_position(direction, k, k + 3)] = ONE;
+    end
+    foreach (expect_new[i]) expect_new[i] = P0;
+    expect_new[3] = exposed(reciprocal(pivot[0]));
+    expect_new[6] = exposed(reciprocal(pivot[1]));
+    expect_new[8] = exposed(reciprocal(pivot[2]));
+    add_hand_case(name, direction, zero9, zero9, factor, zero9, expect_new, expect_new);
+  endtask
+
+  function automatic logic [31:0] random_pivot();
+    return {1'($urandom), 8'($urandom_range(1, 252)), 23'($urandom)};
+  endfunction
+
+  task automatic build_arithmetic_cases();
+    add_product_error_case(1'b0, '{0, 1, 2}, 3);
+    add_product_error_case(1'b1, '{0, 1, 2}, 3);
+    add_product_error_case(1'b0, '{2, 3, 4}, 5);
+    add_product_error_case(1'b1, '{2, 3, 4}, 5);
+    add_product_error_case(1'b0, '{5, 7, 9}, 11);
+    add_product_error_case(1'b1, '{5, 7, 9}, 11);
+
+    // powers of two at both ends of the range, and pivots above 2^126, whose
+    // reciprocals flush to zero
+    add_pivot_case("pivot powers of two", 1'b0, '{32'h3F80_0000, 32'h0080_0000, 32'h7E80_0000});
+    add_pivot_case("pivot flush", 1'b1, '{32'h7F00_0000, 32'hFE80_0001, 32'h7F7F_FFFF});
+
+    // both sides of the boundaries between rows 0 and 1, 1 and 2, and 3 and 4
+    // of the digit selection table
+    add_pivot_case("pivot row ends", 1'b0, '{32'h3F8F_FFFF, 32'hBF9F_FFFF, 32'h3FBF_FFFF});
+    add_pivot_case("pivot row starts", 1'b1, '{32'h3F90_0000, 32'hBFA0_0000, 32'hC0C0_0000});
+
+    // The twelfth quotient digit of these divisors follows a digit of -2, and
+    // its selection against the upper limit turns on a carry from bit 5
+    // through bit 6 of the remainder estimate.
+    add_pivot_case("pivot selection carry", 1'b0, '{32'h5288_010D, 32'h331C_0584, 32'h102E_000F});
+    add_pivot_case("pivot selection carry", 1'b1, '{32'h61D8_00A2, 32'h1368_036F, 32'hB5AE_0085});
+  endtask
+
   task automatic load_vectors();
     count_file[0] = 0;
     $readmemh("tests/cases/tile_count.hex", count_file);
@@ -267,7 +395,7 @@ module gbp_tile_tb;
     $readmemh("tests/cases/tile_op.hex", op_file);
     $readmemh("tests/cases/tile_res.hex", res_file);
     file_count = int'(count_file[0]);
-    if (file_count <= 0 || file_count > MAX_MESSAGES - 16) begin
+    if (file_count <= 0 || file_count > MAX_MESSAGES - HAND_CASE_SLOTS - PIVOT_SWEEP_MESSAGES) begin
       $display("ERROR tile vectors not read (count %0d)", file_count);
       $display("BENCH FAIL");
       $finish;
@@ -536,6 +664,7 @@ module gbp_tile_tb;
 
   task automatic run_directed();
     // hand-worked cases alone, then among model vectors with junk between beats
+    build_arithmetic_cases();
     send_range(file_count, message_count - 1);
     drain();
     junk_mode = 1;
@@ -545,6 +674,15 @@ module gbp_tile_tb;
     end
     for (int k = file_count - 1; k >= 0; k--) begin
       send(k);
+    end
+    drain();
+
+    // random normal pivots, back to back
+    for (int n = 0; n < PIVOT_SWEEP_MESSAGES; n++) begin
+      logic [31:0] pivot [3];
+      foreach (pivot[k]) pivot[k] = random_pivot();
+      add_pivot_case($sformatf("pivot sweep %0d", n), 1'($urandom), pivot);
+      send(message_count - 1);
     end
     drain();
   endtask
