@@ -937,6 +937,17 @@ least needing unit needs, then at each root, and last at each clock gate,
 SRAM clock pin or register root alone. Paths between two of these units
 therefore share as much of the added delay as they can.
 
+The balance is made twice. The clock tree stage makes it on placement
+estimates. The global router then takes some clock nets far around the
+channel mouths, so the global-route stage times every unit again on its
+routes and, by the same rule from the trunk down, adds delay buffers
+ahead of the units that are early and removes the clock tree stage's own
+ahead of those that are late, routing the changed nets again, for three
+rounds at most. Its T is the median unit's arrival, or later where a unit
+would still be late with every delay buffer on its way removed. On run
+032's global routes T moved to 756 ps at SS, and every unit's mean lies
+within 18.6 ps of it.
+
 Sign-off derates cells and wires by 5% early and late, and credits back
 the part of the clock path that launch and capture share. For two
 registers that are both clocked at T and whose clock paths part at a point

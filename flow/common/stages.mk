@@ -33,13 +33,21 @@ stamp = python3 flow/common/stamp.py $@ '$(call values,$(1))'
 COMMON_INPUTS := flow/common/open.tcl flow/common/libraries.tcl flow/common/session.py $(RC_FILE)
 export RC_FILE
 
-# A level may replace the synthesis, global placement, placement, clock tree
-# and global route scripts, and lists its macros' views in MACRO_FILES.
+# A level may replace the synthesis, global placement, placement, clock
+# tree, global route and detailed route scripts, lists the files that its
+# clock tree and global route scripts source in CTS_SOURCES and
+# GRT_SOURCES, and its macros' views in MACRO_FILES. A level whose global
+# route script writes route.odb names in GRT_BALANCE_SCRIPT the script
+# that takes it on to grt.odb, in a session of its own.
 SYNTH_SCRIPT ?= flow/common/synth.tcl
 GPL_SCRIPT ?= flow/common/gpl.tcl
 PLACE_SCRIPT ?= flow/common/place.tcl
 CTS_SCRIPT ?= flow/common/cts.tcl
 GRT_SCRIPT ?= flow/common/grt.tcl
+DRT_SCRIPT ?= flow/common/drt.tcl
+CTS_SOURCES ?=
+GRT_SOURCES ?=
+GRT_BALANCE_SCRIPT ?=
 MACRO_FILES ?=
 export MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL
 
@@ -99,7 +107,7 @@ $(OUT)/place/place.odb: $(OUT)/place/inputs.sha
 # CLOCK TREE AND REPAIR
 cts: $(OUT)/cts/cts.odb
 $(OUT)/cts/inputs.sha: $(OUT)/place/place.odb FORCE
-	@$(call stamp,$(CTS_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) $(CTS_SCRIPT) flow/common/report.tcl $(MACRO_FILES)
+	@$(call stamp,$(CTS_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) $(CTS_SCRIPT) $(CTS_SOURCES) flow/common/report.tcl $(MACRO_FILES)
 $(OUT)/cts/cts.odb: $(OUT)/cts/inputs.sha
 	rm -f $@
 	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/place/place.odb STAGE_TIMING=1 $(RUN) $(@D)/cts.log $(OPENROAD) $(CTS_SCRIPT)
@@ -107,18 +115,22 @@ $(OUT)/cts/cts.odb: $(OUT)/cts/inputs.sha
 # GLOBAL ROUTE AND REPAIR
 grt: $(OUT)/grt/grt.odb
 $(OUT)/grt/inputs.sha: $(OUT)/cts/cts.odb FORCE
-	@$(call stamp,$(ROUTE_VARS) $(CTS_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) $(GRT_SCRIPT) flow/common/report.tcl $(MACRO_FILES)
+	@$(call stamp,$(ROUTE_VARS) $(CTS_VARS) $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) $(GRT_SCRIPT) $(GRT_SOURCES) $(GRT_BALANCE_SCRIPT) flow/common/report.tcl $(MACRO_FILES)
 $(OUT)/grt/grt.odb: $(OUT)/grt/inputs.sha
 	rm -f $@
 	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/cts/cts.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 $(RUN) $(@D)/grt.log $(OPENROAD) $(GRT_SCRIPT)
+	if [ -n "$(GRT_BALANCE_SCRIPT)" ]; then \
+	  STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/route.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 \
+	    $(RUN) $(@D)/balance.log $(OPENROAD) $(GRT_BALANCE_SCRIPT) || { rm -f $@; exit 1; }; \
+	fi
 
 # DETAILED ROUTE
 drt: $(OUT)/drt/drt.odb
 $(OUT)/drt/inputs.sha: $(OUT)/grt/grt.odb FORCE
-	@$(call stamp,$(ROUTE_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) flow/common/drt.tcl $(MACRO_FILES)
+	@$(call stamp,$(ROUTE_VARS) $(COMMON_VARS)) $< $(COMMON_INPUTS) $(DRT_SCRIPT) $(MACRO_FILES)
 $(OUT)/drt/drt.odb: $(OUT)/drt/inputs.sha
 	rm -f $@
-	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/grt/grt.odb STAGE_TIMING=0 $(RUN) $(@D)/drt.log $(OPENROAD) flow/common/drt.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/grt/grt.odb STAGE_TIMING=0 $(RUN) $(@D)/drt.log $(OPENROAD) $(DRT_SCRIPT)
 
 # REPAIR ON EXTRACTED WIRES
 # The routed database is extracted and repaired, and the changed nets are

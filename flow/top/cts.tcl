@@ -9,17 +9,8 @@ set_routing_layers -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # TILE INSERTION DELAY
-# The tile's registers see the clock up to this long after its clock pin at
-# SS (the rising max_clock_tree_path of its slow view), and the tree counts
-# the tile's port registers at that figure. OpenSTA does not give the value
-# to Tcl, so it is read from the view's text.
-set handle [open [lsearch -inline -glob $::env(MACRO_LIBS_SLOW) *gbp_tile_slow.lib]]
-set view [read $handle]
-close $handle
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.e]+)"\)} $view -> tile_insertion]} {
-  error "cts: no max_clock_tree_path in the tile's slow view"
-}
-unset view
+source flow/top/clock.tcl
+set tile_insertion [tile_insertion_delay]
 puts [format "cts: tile insertion delay %.1f ps at SS" $tile_insertion]
 
 # CLOCK SINKS
@@ -50,11 +41,7 @@ foreach cell [concat [get_fanout -from $stream_inputs -endpoints_only -only_cell
 }
 
 # Registers that capture the tiles' results
-set result_cells [dict create]
-set tile_outputs [get_pins -of_objects [get_cells -filter "ref_name == gbp_tile"] -filter "direction == output"]
-foreach cell [get_fanout -from $tile_outputs -endpoints_only -only_cells -flat] {
-  dict set result_cells [sta::sta_to_db_inst $cell] 1
-}
+set result_cells [result_registers]
 
 # Branches: each feeder group, the port registers with their clock gate,
 # and the band
@@ -110,13 +97,6 @@ proc centre {terms} {
     incr y $term_y
   }
   return [list [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]]
-}
-proc timing_pin {term} {
-  global sta_pins
-  if {![dict exists $sta_pins $term]} {
-    dict set sta_pins $term [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-  }
-  return [dict get $sta_pins $term]
 }
 proc add_buffer {name cell terms xy} {
   global micron
@@ -287,40 +267,6 @@ set_propagated_clock [all_clocks]
 # pair of tile clock pins, whose delay goes in at the channel buffer ahead
 # of the feeder's too. Feeder registers that capture the tiles' results aim
 # FEEDER_RESULT_EARLY ps before the rest, for hold from the tiles.
-proc leaves {net} {
-  set found {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      continue
-    }
-    set master [[$term getInst] getMaster]
-    if {[string match ICG* [$master getName]] || [$master isSequential] || [$master isBlock]} {
-      lappend found $term
-    } elseif {[regexp {^(BUF|INV)} [$master getName]] && [[[$term getInst] findITerm Y] getNet] ne "NULL"} {
-      lappend found {*}[leaves [[[$term getInst] findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
-proc mean_arrival {terms} {
-  set sum 0.0
-  foreach term $terms {
-    set value [get_property [timing_pin $term] arrival_max_rise]
-    if {$value eq "" || $value in {INF -INF}} {
-      error "cts: no clock arrival at [[$term getInst] getName]"
-    }
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / [llength $terms]}]
-}
-proc early {branch terms} {
-  global result_cells
-  set count 0
-  foreach term $terms {
-    incr count [dict exists $result_cells [$term getInst]]
-  }
-  return [expr {$branch ni {band port} && 2 * $count > [llength $terms] ? $::env(FEEDER_RESULT_EARLY) : 0}]
-}
 proc add_delay {term count} {
   lassign [$term getAvgXY] found x y
   for {set index 0} {$index < $count} {incr index} {

@@ -9,6 +9,10 @@ PLACE_SCRIPT := flow/top/place.tcl
 GPL_SCRIPT := flow/top/gpl.tcl
 GRT_SCRIPT := flow/top/grt.tcl
 CTS_SCRIPT := flow/top/cts.tcl
+DRT_SCRIPT := flow/top/drt.tcl
+CTS_SOURCES := flow/top/clock.tcl
+GRT_SOURCES := flow/top/clock.tcl
+GRT_BALANCE_SCRIPT := flow/top/balance.tcl
 
 # MACROS
 # The SRAMs have one view, read at every corner. The tile's views are
@@ -86,10 +90,10 @@ SETUP_MARGIN := 20
 MAX_WIRE_LENGTH := 150
 
 # Hold is repaired after the tree to 0 ps on placement estimates, and again
-# with margin on the routed extraction (ECO_HOLD_MARGIN and later). With a
-# margin of 10 ps here the tree stage added 8,489 hold buffers, mostly in
-# the band beside the channel mouths, and the global route overflowed 171
-# tracks; with none, 5,055 and 105 (runs 029 and 030).
+# with margin on the routed extraction (SWAP_HOLD_MARGIN, FIX_HOLD_MARGIN).
+# With a margin of 10 ps here the tree stage added 8,489 hold buffers,
+# mostly in the band beside the channel mouths, and the global route
+# overflowed 171 tracks; with none, 5,055 and 105 (runs 029 and 030).
 HOLD_MARGIN := 0
 
 # CLOCK TREE
@@ -114,6 +118,13 @@ CLOCK_DELAY_STEP := 25
 CLOCK_DELAY_BATCH := 6
 CLOCK_DELAY_ROUNDS := 10
 CLOCK_TARGET_TOLERANCE := 10
+# The global route stage measures the units again on its routes and brings
+# them back to one target in at most CLOCK_ROUTE_ROUNDS rounds of delay
+# buffers added or removed, each routed again incrementally
+# (flow/top/balance.tcl). On run 031's global route the units lay up to
+# 201.8 ps from their target, and after three rounds within 18.2 ps (a
+# scratch session on that database).
+CLOCK_ROUTE_ROUNDS := 3
 # Ungated registers of a branch are grouped in squares of this side (um).
 CLOCK_GROUP_SPAN := 100
 # The feeders' result registers are clocked this much (ps) ahead of the
@@ -137,34 +148,19 @@ CTS_MACRO_CLUSTER_DIAMETER := 50
 # keeps back a tenth of them and a quarter of the layers below. On the
 # database of run 009 that cut the overflow of the first global route from
 # 7,277 to 2,763 tracks.
-ROUTE_VARS := LAYER_ADJUSTMENTS INCREMENTAL_ADJUSTMENTS CONGESTION_ITERATIONS
+ROUTE_VARS := LAYER_ADJUSTMENTS INCREMENTAL_ADJUSTMENTS CONGESTION_ITERATIONS CLOCK_ROUTE_ROUNDS
 LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
 CONGESTION_ITERATIONS := 10
 INCREMENTAL_ADJUSTMENTS := $(LAYER_ADJUSTMENTS)
 
 # REPAIR ON EXTRACTED WIRES
-# Slew is repaired to 10% inside the limit, and setup and hold to 10 ps, on
-# the routed database's own extraction. Hold repair uses plain buffers: on
-# the tile a delay cell (HB4xp67) placed away from its load cost an input
-# path 195 ps at SS. On run 011's routed top, in a scratch session, the
-# repair took setup at SS from -603.8 ps to -24.3 ps and hold at FF from
-# -250.5 ps to -110.1 ps (RSZ-0064 after 454 hold buffers) in 16 minutes.
-# The top's global route overflows, so the changed nets do not get their
-# guides by an incremental route: the whole top is routed globally again.
-# No longest wire is set for the slew repair (ECO_MAX_WIRE_LENGTH empty):
-# on run 012's routed top a scratch repair left 90 pins over the slew
-# limit in the extraction with none, 88 with 150 um and 71 with 100 um,
-# for 476, 983 and 3,726 buffers. Most of the rest were nets of about
-# 90 um from BUFx2 and BUFx3 placement buffers, which the resizer left as
-# they were; why was not traced.
-ECO_VARS := ECO_SKIP ECO_SLEW_MARGIN ECO_MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_GUIDES CONGESTION_ITERATIONS
-ECO_SKIP := 0
-ECO_GUIDES := fresh
-ECO_SLEW_MARGIN := 10
-ECO_MAX_WIRE_LENGTH :=
-ECO_SETUP_MARGIN := 10
-ECO_HOLD_MARGIN := 10
-ECO_HOLD_CELLS :=
+# The top skips this stage. Its repaired nets would need a fresh global
+# route of the whole top (an incremental one had not ended after 25
+# minutes on run 011's repaired top), which takes the clock nets another
+# way than the guides that the global route stage balanced the tree on.
+# The slew, swap and fix stages repair on incremental routes instead.
+ECO_VARS := ECO_SKIP
+ECO_SKIP := 1
 
 # SLEW REPAIR ON EXTRACTED WIRES
 # Nets with loads over SLEW_TARGET ps on the repaired route's extraction

@@ -154,7 +154,7 @@ routed.
 | clock skew | sign-off's limits | tile port skew 44.4 ps at SS (limit 50 ps), clock slew 34.9 ps at TT (limit 60 ps) | 025 |
 | | | top port skew 169.5 ps at SS (limit 50 ps), clock slew 103.6 ps at TT on 2 pins (limit 60 ps) | 023 |
 | power | | tile 10.12 mW in the tile bench's run (run 025); top 157.9 mW in the top bench's run, each tile counted at 10.12 mW (run 023) | 025, 023 |
-| mutants | 26 of 30, 14 of 20 in control | tile 28/30 and 15/20, top 28/30 and 20/20 (29/30 in run 022) | 025, 023 |
+| mutants | 26 of 30, 14 of 20 in control | tile 28/30 and 15/20 (30/30 and 15/20 with the bench of commit 9ef6f4b, scratch mutants check), top 28/30 and 20/20 (29/30 in run 022) | 025, 023 |
 | coverage | 90% of lines and branches | tile 99.73% and 99.72%, top 99.85% and 99.38% | 025, 023 |
 
 ## RTL freeze
@@ -188,12 +188,21 @@ level, is checked by CI on every commit.
   clock tree stage on placement estimates (insertion 269.4 ps at SS
   against 352.9 ps in run 025's routed slow view), so their figures are
   estimates on that abstract.
-- Run 025's tile has five mutant survivors, not analysed: lane 1's
-  leading-zero `found[391]` stuck at 0 and a carry term of the fourth
-  reciprocal step's digit select stuck at 0, and in control
-  `rcp_s3_valid` and `rcp_s4_valid` stuck at 1 and a term of
-  `g_cell[0]`'s operand issue stuck at 1. The scores pass the limits;
-  better tests for them are open.
+- Run 025's draw of tile mutants left seven survivors. The directed
+  bench run now catches two of them (lane 1's leading-zero `found[391]`
+  stuck at 0, and a carry term of the fourth reciprocal step's digit
+  select stuck at 0), with exact product rounding errors and reciprocal
+  pivots checked against the correctly rounded reciprocal: a mutants check
+  on the bench of commit 9ef6f4b (`signoff run` with `--only
+  design,bench,mutants`, scratch folder) read 30 of 30 and 15 of 20. The
+  five control survivors (`rcp_s3_valid` and `rcp_s4_valid` stuck at 1,
+  twice, a term of `g_cell[0]`'s operand issue stuck at 1, and the
+  operand port's beat gate opening on `rst_n`) change `res_data` only in
+  cycles where `res_valid` is low, which the tile's interface leaves
+  unspecified: port traces of each against the RTL over the bench runs, a
+  random stress harness with resets of 1 to 12 cycles and a sweep of
+  reset placements showed no other difference. No test from the
+  specification can catch them, and they stay survivors.
 - The RTL changed after freeze for review case R3-1 (the channel-mouth
   stage), for the reset check's finding (the feeders' `op_dir` reset), for
   the register port (fields taken at the first edge of `reg_req`), for the
