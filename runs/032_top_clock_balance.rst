@@ -5,7 +5,8 @@ Run 032 is the top of run 031 (RTL of commit c1c02fc, run 025's routed
 tile views, floorplan revision 2) taken on from its clock tree stage in
 the main build folder, with the global-route stage's new clock balance
 (``flow/top/balance.tcl``) and a detailed-route stage that follows the
-global route's guides (``flow/top/drt.tcl``).
+global route's guides (``flow/top/drt.tcl``), on the flow of commit
+5e1f7da.
 
 Cause
 -----
@@ -125,3 +126,27 @@ worst -191.4 ps), against 2,491 (-34.5 ns) and 725 (-26.6 ns) with the
 propagated tree. Most of the remaining misses thus still come from the
 clock: the spread inside units and the 5% derates on an insertion of
 about 750 ps.
+
+Detailed route
+--------------
+
+The detailed route (``make top-drt THREADS=12``) followed the global
+route stage's guides, with no global route of its own. It took 139
+minutes: 35,173 violations after the first pass, 25 after the eighth,
+and a single one from the nineteenth pass on, which the router's last 33
+passes did not remove (``build/gbp_top/drt/drc.rpt``)::
+
+  violation type: Metal Spacing
+    srcs: net:mouth_operand_data\[1936\] inst:u_tile7
+    bbox = (274.3070, 266.5260) - (274.3200, 266.5440) on Layer M2
+
+a mouth operand wire 13 nm from tile 7's obstruction at its west edge.
+The antenna check found no violation. Wire: 1,530,931 um (M2 166,135,
+M3 303,190, M4 195,914, M5 265,989, M6 281,338, M7 318,361), 847,566
+vias.
+
+.. image:: images/032_top_drt.png
+   :width: 600
+
+The routed top (stage drt), drawn by ``flow/common/picture.py`` from
+``build/gbp_top/drt/drt.odb``.

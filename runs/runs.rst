@@ -20,7 +20,10 @@ placement overflowed 74 tracks); row 028 the clock tree stage on a
 placement without hold repair; row 029 the global-route stage of the RTL
 of commit c1c02fc on tile views from run 025's clock tree stage, and row
 030 the same with no hold margin at the tree stage; row 031 the top built
-by make on run 025's routed tile views.
+by make on run 025's routed tile views; row 032 that top's clock tree
+balanced again on its global routes and routed in detail, with the
+extraction of the detailed route (its overflow is that of the global
+route before the balance, whose incremental rounds report none).
 
 Run 020, a make rebuild of the top on commit f44ae82 and run 019's tile
 views, was stopped in its clock tree stage when its session ended; it
@@ -61,5 +64,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 029 top   global route       -303.3 -51544  -210.3 171      n/a n/a      029_top_new_rtl
 030 top   global route       -259.7 -33938  -179.9 105      n/a n/a      029_top_new_rtl
 031 top   global route       -260.5 -19348  -188.5 87       n/a n/a      029_top_new_rtl
+032 top   detailed route     -282.5 -25475  -78.5  87       n/a 108,819  032_top_clock_balance
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 

@@ -40,8 +40,9 @@ limit. Its global route had overflowed in every run on that floorplan,
 and the repair stages' incremental routes then detoured the nets that
 they changed (runs 022 and 023).
 
-Since then the top has been reworked at those causes, and judged at
-placement and global route, not yet routed in detail:
+Since then the top has been reworked at those causes, judged at
+placement and global route, and routed in detail once (run 032), not yet
+repaired on its routes or signed off:
 
 - Floorplan revision 2 puts the store band between the two tile columns,
   with the SRAMs in two tiers at the channel mouths between logic strips
@@ -94,8 +95,22 @@ placement and global route, not yet routed in detail:
   +17.2 ps at SS and hold -11.7 ps at FF after the tree, and on its
   global routes an overflow of 87 tracks (56 at the mouths), setup
   -260.5 ps at SS in the collector and hold -188.5 ps at FF from mouth 1
-  into feeder 1, both from clock units that part on the routes. It is not
-  ready for detailed routing.
+  into feeder 1, both from clock units that part on the routes.
+- The global route stage now balances the clock units again on its own
+  routes, adding delay buffers ahead of early units and removing the tree
+  stage's own ahead of late ones, and the detailed route follows those
+  guides (run 032, on run 031's tree stage, commit 5e1f7da). The units'
+  means came from up to 201.8 ps to within 18.6 ps of one target (756 ps
+  at SS), and the global routes read hold -73.6 ps at FF (was -188.5)
+  and setup -280.6 ps at SS. The detailed route ended with one spacing
+  violation against tile 7's edge, and its extraction reads setup
+  -282.5 ps at SS (-25.5 ns in all), hold -84.4 ps at SS and -78.5 ps at
+  FF, and 1,717 slew and capacitance violations, before any repair on the
+  routes. The remaining misses still come mostly from the clock: timed
+  with ideal clocks on the global routes, 731 hold endpoints fail at FF
+  against 2,491, and 84 setup endpoints at SS against 725, since units
+  spread inside by up to 118 ps on the routes and the 5% derates act on
+  an insertion of about 750 ps.
 
 RTL freeze was declared at commit 3e23e46 (below); the RTL has since
 changed for review case R3-1, for the reset check's finding, for the
@@ -103,13 +118,13 @@ register port's field capture, for the sweep time on drawn graphs and
 for the collector's placed timing, each named in its commit. Every open item stands in `signoff/pending` with its
 figure.
 
-![Top, revision 2](runs/images/031_top_grt.png)
+![Top, revision 2](runs/images/032_top_drt.png)
 
-The top on floorplan revision 2 after global route (run 031): eight tiles in
-two columns of four, the store band between them with the factor and
-message SRAM tiers at the channel mouths, the mouth registers along both
-band edges and the feeder registers in rows along the channels. Flops are
-blue, clock gates and clock buffers green.
+The top on floorplan revision 2 after detailed route (run 032): eight
+tiles in two columns of four, the store band between them with the factor
+and message SRAM tiers at the channel mouths, the mouth registers along
+both band edges and the feeder registers in rows along the channels.
+Flops are blue, clock gates and clock buffers green.
 
 ## Targets and results
 
@@ -179,9 +194,11 @@ level, is checked by CI on every commit.
 - The top is not signed off. Its last whole sign-off run (run 023) is on
   the first floorplan and the RTL before the channel-mouth stage, and its
   slack, clocks and electrical misses stand in `signoff/pending`. The top
-  on the revised floorplan and RTL has not been routed in detail (runs
-  024 to 031); its best global route (run 031) misses setup by 260.5 ps
-  and hold by 188.5 ps on the global routes' estimates.
+  on the revised floorplan and RTL (run 032) is routed in detail but not
+  repaired on its routes: its extraction misses setup by 282.5 ps at SS
+  and hold by 84.4 ps at SS, and one spacing violation is left at tile
+  7's edge. The slew, swap and fix stages, the final stage and a sign-off
+  run on it are still to come.
 - The tile is signed off on run 025's build, made by make in an empty
   build folder on the current flow. The top's runs 026 to 028 used run
   021's tile views, and runs 029 and 030 views written from run 025's
