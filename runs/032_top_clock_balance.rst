@@ -150,3 +150,48 @@ vias.
 
 The routed top (stage drt), drawn by ``flow/common/picture.py`` from
 ``build/gbp_top/drt/drt.odb``.
+
+Extraction and net names
+------------------------
+
+The extraction of the routed database (the slew stage's, in the flow's
+own rules) first read setup -282.5 ps at SS (-25.5 ns in all), hold
+-84.4 ps at SS and -78.5 ps at FF, and 1,717 slew and capacitance
+violations, but reading its SPEF gave over a thousand STA-1652 warnings
+(``pin clock_trunk_1:82 not found``). The tree stage names a trunk,
+branch or group-root buffer and the net that it drives alike, and the
+balance's uniquified delay buffers and their nets can meet in name too:
+511 clock nets share a name with an instance, so a SPEF node of such a
+net resolves to the instance, which has no such pin, and the reader drops
+the node with its resistors and capacitance. With those nets renamed in a
+scratch copy of the routed database and extracted again, the same
+database reads:
+
+=================== ================ ==============
+figure              nodes dropped    nets renamed
+=================== ================ ==============
+setup at SS, ps     -282.5           -298.8
+total at SS, ns     -25.5            -28.9
+hold at SS, ps      -84.4            -81.2
+hold at FF, ps      -78.5            -79.2
+=================== ================ ==============
+
+The top's eco stage now renames every net that shares an instance's name
+(``flow/top/eco.tcl``, 511 nets on this database) before any extraction,
+and repairs nothing: a repair there would need a fresh global route of
+the whole top, which takes the clock nets another way than the balanced
+guides. No earlier run of this tree reached an extraction (runs 027 to
+031 stopped at global route, whose estimates read no SPEF). Whether names
+met in the routed runs on the first floorplan (022 and 023) was not
+checked.
+
+Worst paths on the first extraction (scratch report): setup, the
+collector's ``select_forward[1]`` into ``g_lane[0].u_fms.fms_s1_increment``
+(-282.5 ps at SS); hold at FF, ``bus_data[123]`` into
+``record_belief_data[1]`` (-78.5 ps); hold at SS,
+``u_feeder2.result_data[273]`` into ``u_mouth2.result_data[273]``
+(-84.4 ps).
+
+Not done in this run: the slew, swap, fix and final stages, the sign-off
+run, flat timing and the top's own checks.
+

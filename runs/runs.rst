@@ -64,6 +64,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 029 top   global route       -303.3 -51544  -210.3 171      n/a n/a      029_top_new_rtl
 030 top   global route       -259.7 -33938  -179.9 105      n/a n/a      029_top_new_rtl
 031 top   global route       -260.5 -19348  -188.5 87       n/a n/a      029_top_new_rtl
-032 top   detailed route     -282.5 -25475  -78.5  87       n/a 108,819  032_top_clock_balance
+032 top   detailed route     -298.8 -28947  -79.2  87       n/a 108,819  032_top_clock_balance
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 

@@ -34,8 +34,8 @@ COMMON_INPUTS := flow/common/open.tcl flow/common/libraries.tcl flow/common/sess
 export RC_FILE
 
 # A level may replace the synthesis, global placement, placement, clock
-# tree, global route and detailed route scripts, lists the files that its
-# clock tree and global route scripts source in CTS_SOURCES and
+# tree, global route, detailed route and eco scripts, lists the files that
+# its clock tree and global route scripts source in CTS_SOURCES and
 # GRT_SOURCES, and its macros' views in MACRO_FILES. A level whose global
 # route script writes route.odb names in GRT_BALANCE_SCRIPT the script
 # that takes it on to grt.odb, in a session of its own.
@@ -45,6 +45,7 @@ PLACE_SCRIPT ?= flow/common/place.tcl
 CTS_SCRIPT ?= flow/common/cts.tcl
 GRT_SCRIPT ?= flow/common/grt.tcl
 DRT_SCRIPT ?= flow/common/drt.tcl
+ECO_SCRIPT ?= flow/common/eco.tcl
 CTS_SOURCES ?=
 GRT_SOURCES ?=
 GRT_BALANCE_SCRIPT ?=
@@ -140,7 +141,7 @@ $(OUT)/drt/drt.odb: $(OUT)/drt/inputs.sha
 ECO_ROUNDS ?= 1
 eco: $(OUT)/eco/eco.odb
 $(OUT)/eco/inputs.sha: $(OUT)/drt/drt.odb FORCE
-	@$(call stamp,$(ECO_VARS) ECO_ROUNDS $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/eco.tcl $(MACRO_FILES)
+	@$(call stamp,$(ECO_VARS) ECO_ROUNDS $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) $(ECO_SCRIPT) $(MACRO_FILES)
 $(OUT)/eco/eco.odb: $(OUT)/eco/inputs.sha
 	rm -rf $@ $(@D)/round*
 	if [ "$(ECO_SKIP)" = 1 ]; then \
@@ -150,7 +151,7 @@ $(OUT)/eco/eco.odb: $(OUT)/eco/inputs.sha
 	  input=$(OUT)/drt/drt.odb; \
 	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    STAGE_DIR=$(@D)/round$$round STAGE_INPUT=$$input STAGE_TIMING=1 CLOCK_TREE_BUILT=1 \
-	      $(RUN) $(@D)/round$$round/eco.log $(OPENROAD) flow/common/eco.tcl || exit 1; \
+	      $(RUN) $(@D)/round$$round/eco.log $(OPENROAD) $(ECO_SCRIPT) || exit 1; \
 	    input=$(@D)/round$$round/eco.odb; \
 	  done; \
 	  cat $(@D)/round*/summary.txt > $(@D)/summary.txt; \

@@ -154,13 +154,15 @@ CONGESTION_ITERATIONS := 10
 INCREMENTAL_ADJUSTMENTS := $(LAYER_ADJUSTMENTS)
 
 # REPAIR ON EXTRACTED WIRES
-# The top skips this stage. Its repaired nets would need a fresh global
-# route of the whole top (an incremental one had not ended after 25
-# minutes on run 011's repaired top), which takes the clock nets another
+# The top's eco stage repairs nothing and only renames the nets that share
+# an instance's name (flow/top/eco.tcl). A repair there would need a fresh
+# global route of the whole top (an incremental one had not ended after
+# 25 minutes on run 011's repaired top), which takes the clock nets another
 # way than the guides that the global route stage balanced the tree on.
 # The slew, swap and fix stages repair on incremental routes instead.
+ECO_SCRIPT := flow/top/eco.tcl
 ECO_VARS := ECO_SKIP
-ECO_SKIP := 1
+ECO_SKIP := 0
 
 # SLEW REPAIR ON EXTRACTED WIRES
 # Nets with loads over SLEW_TARGET ps on the repaired route's extraction

@@ -103,10 +103,12 @@ repaired on its routes or signed off:
   means came from up to 201.8 ps to within 18.6 ps of one target (756 ps
   at SS), and the global routes read hold -73.6 ps at FF (was -188.5)
   and setup -280.6 ps at SS. The detailed route ended with one spacing
-  violation against tile 7's edge, and its extraction reads setup
-  -282.5 ps at SS (-25.5 ns in all), hold -84.4 ps at SS and -78.5 ps at
-  FF, and 1,717 slew and capacitance violations, before any repair on the
-  routes. The remaining misses still come mostly from the clock: timed
+  violation against tile 7's edge. Its extraction, with the 511 clock
+  nets that shared an instance's name renamed (the SPEF reader had
+  dropped their nodes; the eco stage now renames them), reads setup
+  -298.8 ps at SS (-28.9 ns in all) and hold -81.2 ps at SS and -79.2 ps
+  at FF, before any repair on the routes. The remaining misses still
+  come mostly from the clock: timed
   with ideal clocks on the global routes, 731 hold endpoints fail at FF
   against 2,491, and 84 setup endpoints at SS against 725, since units
   spread inside by up to 118 ps on the routes and the 5% derates act on
@@ -195,10 +197,16 @@ level, is checked by CI on every commit.
   the first floorplan and the RTL before the channel-mouth stage, and its
   slack, clocks and electrical misses stand in `signoff/pending`. The top
   on the revised floorplan and RTL (run 032) is routed in detail but not
-  repaired on its routes: its extraction misses setup by 282.5 ps at SS
-  and hold by 84.4 ps at SS, and one spacing violation is left at tile
+  repaired on its routes: its extraction misses setup by 298.8 ps at SS
+  and hold by 81.2 ps at SS, and one spacing violation is left at tile
   7's edge. The slew, swap and fix stages, the final stage and a sign-off
   run on it are still to come.
+- The top's clock tree stage names a trunk, branch or group-root buffer
+  and the net that it drives alike, and the balance's delay buffers and
+  their nets can meet in name, so that the SPEF reader dropped nodes of
+  511 clock nets on run 032's extraction. The top's eco stage renames
+  those nets before any extraction; the stages that make the names are
+  not yet changed.
 - The tile is signed off on run 025's build, made by make in an empty
   build folder on the current flow. The top's runs 026 to 028 used run
   021's tile views, and runs 029 and 030 views written from run 025's
