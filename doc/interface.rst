@@ -272,7 +272,11 @@ marked.
 ======================================== ========================= ===========================
 from                                     to                        at most
 ======================================== ========================= ===========================
-``reg_req`` rising                       ``reg_ack`` rising        5 ``clk_reg`` cycles
+``reg_req`` rising                       ``reg_ack`` rising        5 ``clk_reg`` cycles, 7 if
+                                                                   ``reg_req`` rises in the
+                                                                   first two ``clk_reg``
+                                                                   cycles after ``rst_reg_n``
+                                                                   rises
 last beat of a factor record             ``fac_ready`` high        32
 last beat of a prior record              ``fac_ready`` high        14
 last beat of a pose record               ``fac_ready`` high        135
