@@ -162,13 +162,19 @@ $(OUT)/eco/eco.odb: $(OUT)/eco/inputs.sha
 # Nets whose far loads are over the slew target on the extraction of the
 # repaired route are split by a buffer half way, and only they are routed
 # again, SLEW_ROUNDS times (each round in slew/roundN, on the last round's
-# database).
+# database). SLEW_SKIP = 1 passes the eco stage's database on unchanged.
 SLEW_ROUNDS ?= 1
+SLEW_SKIP ?= 0
 slew: $(OUT)/slew/slew.odb
 $(OUT)/slew/inputs.sha: $(OUT)/eco/eco.odb FORCE
-	@$(call stamp,$(SLEW_VARS) SLEW_ROUNDS $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/slew.tcl $(MACRO_FILES)
+	@$(call stamp,$(SLEW_VARS) SLEW_ROUNDS SLEW_SKIP $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/slew.tcl $(MACRO_FILES)
 $(OUT)/slew/slew.odb: $(OUT)/slew/inputs.sha
-	rm -rf $@ $(@D)/round*
+	rm -rf $@ $(@D)/round* $(@D)/slew.log
+	if [ "$(SLEW_SKIP)" = 1 ]; then \
+	  echo "slew: skipped (SLEW_SKIP = 1); the eco stage's database passes on unchanged" > $(@D)/slew.log; \
+	  cp $(OUT)/eco/eco.odb $@; \
+	  exit 0; \
+	fi; \
 	input=$(OUT)/eco/eco.odb; \
 	for round in $$(seq 1 $(SLEW_ROUNDS)); do \
 	  STAGE_DIR=$(@D)/round$$round STAGE_INPUT=$$input STAGE_TIMING=0 CORNERS=slow \
