@@ -10,23 +10,8 @@ set block [ord::get_db_block]
 # instead routes the whole design again, which moved untouched paths by up
 # to 132 ps on the tile (run 013).
 
-proc fix_summary {tag} {
-  set handle [open $::env(STAGE_DIR)/summary.txt a]
-  foreach corner {slow fast} {
-    puts $handle [format "%-8s %-5s setup worst %8.1f ps  total %10.1f ps  hold worst %8.1f ps" $tag $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner]]
-  }
-  report_check_types -max_slew -max_capacitance -violators > $::env(STAGE_DIR)/electrical_$tag.rpt
-  set count 0
-  foreach line [split [exec cat $::env(STAGE_DIR)/electrical_$tag.rpt] "\n"] {
-    if {[string match *VIOLATED* $line]} {
-      incr count
-    }
-  }
-  puts $handle [format "%-8s electrical violations %d (slew and capacitance, both corners)" $tag $count]
-  close $handle
-}
+source flow/common/route_changed.tcl
+file delete $::env(STAGE_DIR)/reroute_pins.txt $::env(STAGE_DIR)/reroute.odb
 
 # PARASITICS
 # The extraction comes from flow/common/extract.tcl in a session of its
@@ -36,7 +21,7 @@ proc fix_summary {tag} {
 estimate_parasitics -placement
 read_parasitics $::env(STAGE_DIR)/routed.spef
 file delete $::env(STAGE_DIR)/summary.txt
-fix_summary routed
+route_summary routed
 
 # The threshold swap's cells stay allowed (the top's SLVT).
 if {$::env(SWAP_CELLS) ne ""} {
@@ -75,7 +60,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
-fix_summary repaired
+route_summary repaired
 
 # LEGALISATION
 # Only new and resized cells move.
@@ -131,9 +116,7 @@ close $handle
 # The changed nets get new guides and lose their wires; every other net
 # keeps its wires. The top's global route overflows (578 edges in run
 # 022's eco stage), so the incremental route ends with congestion too and
-# leaves it to the detailed router, as the global-route stage does. On
-# DRT-1231 the named pins' nets lose their wires too and the route starts
-# again, at most three times, as in the slew stage.
+# leaves it to the detailed router, as the global-route stage does.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 dict for {name net} $dirty {
   set wire [$net getWire]
@@ -141,40 +124,9 @@ dict for {name net} $dirty {
     odb::dbWire_destroy $wire
   }
 }
-set route [list detailed_route \
-  -output_drc $::env(STAGE_DIR)/drc.rpt \
-  -output_maze $::env(STAGE_DIR)/maze.log \
-  -drc_report_iter_step 10 \
-  -save_guide_updates \
-  -verbose 1]
-set retries 0
-while {[catch {tee -variable route_log $route} message]} {
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {![string match *DRT-1231* $message] || ![llength $pins] || [incr retries] > 3} {
-    error $message
-  }
-  foreach {- pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "fix: no instance for pin $pin named by DRT-1231"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "fix: DRT-1231 on $pin, net [$net getName] routed again (retry $retries)"
-  }
+# The state before the route is kept for a further try in a session of
+# its own (flow/common/route_changed.tcl).
+write_db $::env(STAGE_DIR)/reroute.odb
+if {[route_changed fix.odb]} {
+  route_result
 }
-check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt
-write_db $::env(STAGE_DIR)/fix.odb
-
-# RESULT
-# For the summary only; the final stage extracts the written database.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/rerouted.spef
-read_parasitics $::env(STAGE_DIR)/rerouted.spef
-fix_summary rerouted
-puts [exec cat $::env(STAGE_DIR)/summary.txt]

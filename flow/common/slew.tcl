@@ -19,30 +19,15 @@ set micron [$block getDbUnitsPerMicron]
 # left it. A split net can detour again in the crowded rows, so a level
 # may run the stage more than once (SLEW_ROUNDS).
 
-proc slew_summary {tag} {
-  set handle [open $::env(STAGE_DIR)/summary.txt a]
-  foreach corner {slow fast} {
-    puts $handle [format "%-8s %-5s setup worst %8.1f ps  total %10.1f ps  hold worst %8.1f ps" $tag $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner]]
-  }
-  report_check_types -max_slew -max_capacitance -violators > $::env(STAGE_DIR)/electrical_$tag.rpt
-  set count 0
-  foreach line [split [exec cat $::env(STAGE_DIR)/electrical_$tag.rpt] "\n"] {
-    if {[string match *VIOLATED* $line]} {
-      incr count
-    }
-  }
-  puts $handle [format "%-8s electrical violations %d (slew and capacitance, both corners)" $tag $count]
-  close $handle
-}
+source flow/common/route_changed.tcl
+file delete $::env(STAGE_DIR)/reroute_pins.txt $::env(STAGE_DIR)/reroute.odb
 
 # PARASITICS
 # The extraction of the input database, made by flow/common/extract.tcl in
 # a session of its own, as for the swap stage.
 read_parasitics $::env(STAGE_DIR)/routed.spef
 file delete $::env(STAGE_DIR)/summary.txt
-slew_summary routed
+route_summary routed
 
 # PINS OVER THE TARGET
 # The target lies below the Liberty limit (320 ps), since the new route
@@ -251,49 +236,9 @@ foreach net [dict values $dirty] {
     odb::dbWire_destroy $wire
   }
 }
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# pin of a net that was not split, beside a new buffer: on run 022's top,
-# two scan enable pins of feeder flops, ten minutes into the first pass.
-# The nets of the pins that it names then lose their wires too, and the
-# route starts again, at most three times; any other error
-# stops the stage.
-# tee runs its command as a list, without substitution: the command is
-# built with list.
-set route [list detailed_route \
-  -output_drc $::env(STAGE_DIR)/drc.rpt \
-  -output_maze $::env(STAGE_DIR)/maze.log \
-  -drc_report_iter_step 10 \
-  -save_guide_updates \
-  -verbose 1]
-set retries 0
-while {[catch {tee -variable route_log $route} message]} {
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {![string match *DRT-1231* $message] || ![llength $pins] || [incr retries] > 3} {
-    error $message
-  }
-  foreach {- pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "slew: no instance for pin $pin named by DRT-1231"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "slew: DRT-1231 on $pin, net [$net getName] routed again (retry $retries)"
-  }
+# The state before the route is kept for a further try in a session of
+# its own (flow/common/route_changed.tcl).
+write_db $::env(STAGE_DIR)/reroute.odb
+if {[route_changed slew.odb]} {
+  route_result
 }
-check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt
-write_db $::env(STAGE_DIR)/slew.odb
-
-# RESULT
-# The new route's extraction, for the summary only: the next stage
-# extracts the written database again in a session of its own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/rerouted.spef
-read_parasitics $::env(STAGE_DIR)/rerouted.spef
-slew_summary rerouted
-puts [exec cat $::env(STAGE_DIR)/summary.txt]

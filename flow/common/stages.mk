@@ -158,6 +158,19 @@ $(OUT)/eco/eco.odb: $(OUT)/eco/inputs.sha
 	  cp $$input $@; \
 	fi
 
+# FURTHER TRIES OF A DETAILED ROUTE OF CHANGED NETS
+# $(call reroute,DIR,OUTPUT): where the stage's route stopped on DRT-1231
+# (DIR/reroute_pins.txt and no DIR/OUTPUT), the route is tried again from
+# DIR/reroute.odb in a session of its own, at most three times
+# (flow/common/route_changed.tcl).
+reroute = for try in 1 2 3; do \
+	  [ -f $(1)/$(2) ] && break; \
+	  [ -f $(1)/reroute_pins.txt ] || { echo "reroute: no $(2) and no pins named in $(1)"; exit 1; }; \
+	  STAGE_DIR=$(1) STAGE_INPUT=$(1)/reroute.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 REROUTE_OUTPUT=$(2) \
+	    $(RUN) $(1)/reroute_$$try.log $(OPENROAD) flow/common/reroute.tcl || exit 1; \
+	done; \
+	[ -f $(1)/$(2) ] || { echo "reroute: no $(2) after three further tries"; exit 1; }
+
 # SLEW REPAIR ON EXTRACTED WIRES
 # Nets whose far loads are over the slew target on the extraction of the
 # repaired route are split by a buffer half way, and only they are routed
@@ -167,7 +180,7 @@ SLEW_ROUNDS ?= 1
 SLEW_SKIP ?= 0
 slew: $(OUT)/slew/slew.odb
 $(OUT)/slew/inputs.sha: $(OUT)/eco/eco.odb FORCE
-	@$(call stamp,$(SLEW_VARS) SLEW_ROUNDS SLEW_SKIP $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/slew.tcl $(MACRO_FILES)
+	@$(call stamp,$(SLEW_VARS) SLEW_ROUNDS SLEW_SKIP $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/slew.tcl flow/common/route_changed.tcl flow/common/reroute.tcl $(MACRO_FILES)
 $(OUT)/slew/slew.odb: $(OUT)/slew/inputs.sha
 	rm -rf $@ $(@D)/round* $(@D)/slew.log
 	if [ "$(SLEW_SKIP)" = 1 ]; then \
@@ -181,6 +194,7 @@ $(OUT)/slew/slew.odb: $(OUT)/slew/inputs.sha
 	    $(RUN) $(@D)/round$$round/extract.log $(OPENROAD) flow/common/extract.tcl || exit 1; \
 	  STAGE_DIR=$(@D)/round$$round STAGE_INPUT=$$input STAGE_TIMING=1 CLOCK_TREE_BUILT=1 \
 	    $(RUN) $(@D)/round$$round/slew.log $(OPENROAD) flow/common/slew.tcl || exit 1; \
+	  $(call reroute,$(@D)/round$$round,slew.odb); \
 	  input=$(@D)/round$$round/slew.odb; \
 	done; \
 	cat $(@D)/round*/summary.txt > $(@D)/summary.txt; \
@@ -203,7 +217,7 @@ $(OUT)/swap/swap.odb: $(OUT)/swap/inputs.sha
 # FIX_SKIP = 1 to pass the swapped database on unchanged.
 fix: $(OUT)/fix/fix.odb
 $(OUT)/fix/inputs.sha: $(OUT)/swap/swap.odb FORCE
-	@$(call stamp,$(FIX_VARS) $(SWAP_VARS) $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/fix.tcl $(MACRO_FILES)
+	@$(call stamp,$(FIX_VARS) $(SWAP_VARS) $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/fix.tcl flow/common/route_changed.tcl flow/common/reroute.tcl $(MACRO_FILES)
 $(OUT)/fix/fix.odb: $(OUT)/fix/inputs.sha
 	rm -f $@ $(@D)/routed.spef
 	if [ "$(FIX_SKIP)" = 1 ]; then \
@@ -214,6 +228,7 @@ $(OUT)/fix/fix.odb: $(OUT)/fix/inputs.sha
 	    $(RUN) $(@D)/extract.log $(OPENROAD) flow/common/extract.tcl || exit 1; \
 	  STAGE_DIR=$(@D) STAGE_INPUT=$(OUT)/swap/swap.odb STAGE_TIMING=1 CLOCK_TREE_BUILT=1 \
 	    $(RUN) $(@D)/fix.log $(OPENROAD) flow/common/fix.tcl || exit 1; \
+	  $(call reroute,$(@D),fix.odb); \
 	fi
 
 # WIRE CALIBRATION
