@@ -129,6 +129,19 @@ from = ["u_reg_port.read_hold*"]
 reason = "read data held in clk_core until the next request, and loaded into reg_rdata only after u_ack_sync has passed the acknowledge on"
 
 # SCAN
+# The functional constraints hold scan_en low and take setup checks off the
+# scan inputs, so the command counts them as asynchronous. Into the top's
+# own scan flops the case analysis cuts them; into a tile's scan inputs it
+# cannot, since the tile is timed by its view, in which scan_en is a pin
+# like any other. Inside each tile the same scan_en selects the functional
+# input of every scan flop.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "the tiles' chain inputs, unused in functional use: scan_en is held low, and each tile's scan flops then take their functional inputs; shift mode times these paths"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
