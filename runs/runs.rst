@@ -23,7 +23,10 @@ of commit c1c02fc on tile views from run 025's clock tree stage, and row
 by make on run 025's routed tile views; row 032 that top's clock tree
 balanced again on its global routes and routed in detail, with the
 extraction of the detailed route (its overflow is that of the global
-route before the balance, whose incremental rounds report none).
+route before the balance, whose incremental rounds report none). Row 033
+is the sign-off run on run 032's top after the threshold swaps, with the
+slew and fix stages skipped (DRC 0: the deck passed; the routing check
+found the one M2 spacing violation).
 
 Run 020, a make rebuild of the top on commit f44ae82 and run 019's tile
 views, was stopped in its clock tree stage when its session ended; it
@@ -65,5 +68,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 030 top   global route       -259.7 -33938  -179.9 105      n/a n/a      029_top_new_rtl
 031 top   global route       -260.5 -19348  -188.5 87       n/a n/a      029_top_new_rtl
 032 top   detailed route     -298.8 -28947  -79.2  87       n/a 108,819  032_top_clock_balance
+033 top   sign-off run       -31.8  -447    -79.2  87       0   108,819  033_top_swap_signoff
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 

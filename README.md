@@ -30,19 +30,27 @@ the resizer, judging a net's slew at its driver, left. Timed flat inside
 run 022's top, run 021's tile kept +8.6 ps of hold at FF and +24.8 ps at
 SS on its own paths; run 025's tile has not been timed flat.
 
-The top is not signed off. Its last whole sign-off run (run 023, on the
-first floorplan, with the store band along the west edge) ended with
-slack, clocks and electrical open: setup -192.7 ps at SS, the feeders'
-results into the band's collector over about 300 um of repeater chain;
-hold -5.9 ps at FF, the tiles' results into the east feeders; port skew
-169.5 ps against 50 ps; clock slew 103.6 ps at TT; 77 pins over the slew
-limit. Its global route had overflowed in every run on that floorplan,
-and the repair stages' incremental routes then detoured the nets that
-they changed (runs 022 and 023).
+The top is not signed off. Its last whole sign-off run (run 033, on
+floorplan revision 2 and the current RTL: run 032's routed top taken
+through the threshold swaps, fill and GDS by make on the flow of commit
+640068e, with the slew and fix stages skipped) ends SIGNOFF FAIL with
+slack, clocks, electrical and routing open: setup -31.8 ps at SS on 45
+endpoints; hold -81.2 ps at SS and -79.2 ps at FF on 1,699 endpoints,
+since no hold repair has run on the routes; 1,188 pins over the slew
+limit at SS, since no slew repair has; port skew 52.8 ps against 50 ps
+and clock slew 126.8 ps at TT against 60 ps; one M2 spacing violation at
+tile 7's edge. DRC, LVS by connectivity, IR drop, power (74.5 mW in the
+top bench's workload), equivalence, the bench, coverage and mutants
+(28 of 30, 20 of 20) pass. Its crossings and levels failures were of
+the configuration and of the scratch build folder, and both pass on the
+same databases with commit 5eea9f2 (`--only crossings,levels`). The
+previous whole run (run 023, first floorplan and RTL) missed setup by
+192.7 ps at SS over the band's repeater chains, after global routes
+that had overflowed in every run on that floorplan.
 
-Since then the top has been reworked at those causes, judged at
-placement and global route, and routed in detail once (run 032), not yet
-repaired on its routes or signed off:
+Since run 023 the top has been reworked at the causes of its misses,
+judged at placement and global route, routed in detail (run 032) and
+judged by the sign-off command after the threshold swaps (run 033):
 
 - Floorplan revision 2 puts the store band between the two tile columns,
   with the SRAMs in two tiers at the channel mouths between logic strips
@@ -113,6 +121,17 @@ repaired on its routes or signed off:
   against 2,491, and 84 setup endpoints at SS against 725, since units
   spread inside by up to 118 ps on the routes and the 5% derates act on
   an insertion of about 750 ps.
+- The threshold swaps took run 032's routed top from setup -298.8 ps at
+  SS to -31.8 ps (5,386 cells made faster; SLVT 3.3% of the top's
+  cells), which the sign-off run read too (run 033). Hold is unchanged
+  by them (-79.2 ps at FF) and waits for the fix stage.
+- The slew stage's detailed route on run 032 stopped on DRT-1231 and its
+  retry in the same session did not converge (26,203 violations after
+  nine passes). A retry in a session of its own from the database as it
+  was before the first try converged (41,783, 4,485, 3,198 ... 8
+  violations), and the slew and fix stages now retry so (commit
+  d682d52). That slew stage, on the main build, was still routing at the
+  commit of this README.
 
 RTL freeze was declared at commit 3e23e46 (below); the RTL has since
 changed for review case R3-1, for the reset check's finding, for the
@@ -120,9 +139,9 @@ register port's field capture, for the sweep time on drawn graphs and
 for the collector's placed timing, each named in its commit. Every open item stands in `signoff/pending` with its
 figure.
 
-![Top, revision 2](runs/images/032_top_drt.png)
+![Top, revision 2](runs/images/033_top_final.png)
 
-The top on floorplan revision 2 after detailed route (run 032): eight
+The top on floorplan revision 2 at its final stage in run 033: eight
 tiles in two columns of four, the store band between them with the factor
 and message SRAM tiers at the channel mouths, the mouth registers along
 both band edges and the feeder registers in rows along the channels.
@@ -133,46 +152,41 @@ Flops are blue, clock gates and clock buffers green.
 Figures are from the runs named. Run 025 is the tile built by make in an
 empty build folder from its RTL (unchanged since ed5b07a) on the flow of
 commit c9fe63b, and its whole sign-off run at commit 872744a, with the
-project's checks on the same build. Run 021 is the earlier whole sign-off
-run on the tile of run 017 taken by make through the slew stage on the
-flow of commit 1bfb1b2 (sign-off command at commit ce43c2f). Run 023 is the whole sign-off run (commit ccd9cd9) on
-the top built by make on the flow of commits ecd1905 (to the eco stage),
-0ae4434 (slew and swap stages) and 578503b (fix stage on), RTL of commit
-3e23e46, with run 021's tile; run 022 is the same top without the fix
-stage, judged by its own whole sign-off run (commit 7ad1d11). Each run's
-own checks ran on the same databases. Runs 008 to 016 are on older
-flows, 009 and earlier on older top RTL.
-Runs 024, 026 and 027 are the top on floorplan revision 2, built by
-make to placement in scratch folders and routed globally in a trial
-session: run 024 on run 022's netlist (commit c6a4241's floorplan), runs
-026 and 027 on the RTL with the channel-mouth stage (commits c6a4241 and
-daead8c). Their timing rows above stay run 023's until the revised top is
-routed.
+project's checks on the same build. Run 033 is the whole sign-off run
+(commit 640068e) on the top of the current RTL (commit c1c02fc) and
+floorplan revision 2 with run 025's tile: built by make in the main
+build folder to its eco stage on the flows of commits 91c72ee (to the
+clock tree), 5e1f7da (global route with the clock balance, detailed
+route) and c6bfc2b (eco), and on from there in a scratch copy on the
+flow of commit 640068e with the slew and fix stages skipped; the
+project's checks ran on the same databases. The floorplan check
+measured the outline and the channels on run 027; run 033's die has the
+same area. Runs 008 and 015 are older tile runs whose figures no later change touched.
+The runs table (`runs/runs.rst`) lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile +30.1 ps setup at SS, +6.1 ps hold at FF (routed, sign-off extraction): met | 025 |
-| | | top -192.7 ps setup at SS (130 endpoints), -52.2 ps at TT, hold met at SS and TT, -5.9 ps at FF; flat timing with the tiles: -191.9 ps setup at SS, -13.2 ps hold at FF | 023 |
-| | | top before the fix stage: -137.0 ps setup at SS (173 endpoints), -39.9 ps hold at SS, -11.2 ps at FF; flat timing: -136.0 ps setup at SS, -20.9 ps hold at FF | 022 |
+| | | top -31.8 ps setup at SS (45 endpoints), hold -81.2 ps at SS, -78.3 ps at TT and -79.2 ps at FF (1,699 endpoints), no hold repair on the routes yet; flat timing with the tiles: the same, the tiles' own paths +30.9 ps setup at SS and +6.1 ps hold at FF | 033 |
 | slew | 320 ps | tile none over at SS, TT or FF: met | 025 |
-| | | top 77 pins over at SS, worst 628.4 ps | 023 |
+| | | top 1,188 pins over at SS, worst 768.9 ps, no slew repair on the routes yet | 033 |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 015 |
 | tile interval | 48 cycles | 48 cycles | 015 |
 | sweep time, 128 factors | 1,536 cycles | 1,536 cycles in the top bench's workload and hub20 runs; in the model 1,536 on every one of 5,000 draws of each workload recipe (`python3 model/workload.py --draws 5000`), commit dec17cb | dec17cb RTL |
 | stage balance | every tile arithmetic stage at least 700 ps | all 9 stages 792.4 to 858.0 ps (routed, extracted, `make check-stage-balance`) | 025 |
 | tile utilisation | 58%, routed | 59.0% (5,964.8 um2 of cells in a 142.56 x 71.28 um core, die 144.29 x 73.44 um) | 025 |
-| SLVT share | at most 35% a level | tile 8.76% of 47,188 cells, top 4.32% of 72,168 (`make check-vt`) | 025, 023 |
-| scan chains | at most 700 flops | tile 16 chains of 301 or 302, shifted through (4,827 flops, run 025); top 24 of at most 396, shifted through with the tiles' 128 (152 chains, 47,764 flops, `make check-scan-top`) | 021, 023 |
+| SLVT share | at most 35% a level | tile 8.76% of 47,188 cells, top 3.28% of 65,634 (`make check-vt`) | 025, 033 |
+| scan chains | at most 700 flops | tile 16 chains of 301 or 302, shifted through (4,827 flops, run 025); top 24 of at most 538, shifted through with the tiles' 128 (152 chains, 51,035 flops, `make check-scan-top`) | 025, 033 |
 | top outline | 1.25:1, long side south | 418.824 x 335.070 um, 1.2500:1 (floorplan check) | 027 |
-| die area | tile at most 10,600 um2, top at most 140,400 um2 | tile 10,596.5 um2 (144.29 x 73.44 um); top 140,335 um2 | 025, 027 |
+| die area | tile at most 10,600 um2, top at most 140,400 um2 | tile 10,596.5 um2 (144.29 x 73.44 um); top 140,335 um2 | 025, 033 |
 | channels | at most 10 um between adjacent tiles | C12 and C34 9.99 um, C23 3.78 um, all ten pairs measured by the floorplan check | 027 |
-| static IR drop | 1% tile, 2% top | tile 0.24%; top 1.39% with ideal supplies on its M9 pins | 025, 023 |
-| routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 022 |
+| static IR drop | 1% tile, 2% top | tile 0.24%; top 0.94% with ideal supplies on its M9 pins | 025, 033 |
+| routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 033 |
 | clock skew | sign-off's limits | tile port skew 44.4 ps at SS (limit 50 ps), clock slew 34.9 ps at TT (limit 60 ps) | 025 |
-| | | top port skew 169.5 ps at SS (limit 50 ps), clock slew 103.6 ps at TT on 2 pins (limit 60 ps) | 023 |
-| power | | tile 10.12 mW in the tile bench's run (run 025); top 157.9 mW in the top bench's run, each tile counted at 10.12 mW (run 023) | 025, 023 |
-| mutants | 26 of 30, 14 of 20 in control | tile 28/30 and 15/20 (30/30 and 15/20 with the bench of commit 9ef6f4b, scratch mutants check), top 28/30 and 20/20 (29/30 in run 022) | 025, 023 |
-| coverage | 90% of lines and branches | tile 99.73% and 99.72%, top 99.85% and 99.38% | 025, 023 |
+| | | top port skew 52.8 ps at SS on 1 of 513 port registers (limit 50 ps), clock slew 126.8 ps at TT on 20 pins (limit 60 ps) | 033 |
+| power | | tile 10.12 mW in the tile bench's run (run 025); top 74.5 mW in the top bench's run, each tile counted at 10.12 mW (run 033) | 025, 033 |
+| mutants | 26 of 30, 14 of 20 in control | tile 28/30 and 15/20 (30/30 and 15/20 with the bench of commit 9ef6f4b, scratch mutants check), top 28/30 and 20/20 | 025, 033 |
+| coverage | 90% of lines and branches | tile 99.73% and 99.72%, top 99.86% and 99.38% | 025, 033 |
 
 ## RTL freeze
 
@@ -193,14 +207,20 @@ level, is checked by CI on every commit.
 
 ## Open items and known weaknesses
 
-- The top is not signed off. Its last whole sign-off run (run 023) is on
-  the first floorplan and the RTL before the channel-mouth stage, and its
-  slack, clocks and electrical misses stand in `signoff/pending`. The top
-  on the revised floorplan and RTL (run 032) is routed in detail but not
-  repaired on its routes: its extraction misses setup by 298.8 ps at SS
-  and hold by 81.2 ps at SS, and one spacing violation is left at tile
-  7's edge. The slew, swap and fix stages, the final stage and a sign-off
-  run on it are still to come.
+- The top is not signed off. Its last whole sign-off run (run 033) is on
+  the current RTL and floorplan, with the slew and fix stages skipped:
+  its slack, clocks, electrical and routing misses stand in
+  `signoff/pending`. Hold (-79.2 ps at FF on 1,699 endpoints) and slew
+  (1,188 pins) wait for those stages; the worst hold paths end in the
+  band behind the record unit's first slot gate, whose leaf buffer takes
+  113.7 ps on its routed net, and the clock units still spread inside by
+  up to about 118 ps on the routes. The M2 spacing violation at tile 7's
+  edge has no repair yet.
+- Run 033's sign-off run was made in a scratch build folder holding a
+  copy of the main build's databases to the eco stage, since the main
+  build's slew stage was routing at the time; the command's levels check
+  found the tile's own run only once that folder's `build/signoff` was
+  linked to the main build's.
 - The top's clock tree stage names a trunk, branch or group-root buffer
   and the net that it drives alike, and the balance's delay buffers and
   their nets can meet in name, so that the SPEF reader dropped nodes of
@@ -341,8 +361,9 @@ counts as signed off.
 
 Each level runs the stages synth, scan, floorplan, pdn, gpl, place, cts,
 grt, drt, eco (repair on the routed database's own extraction and a new
-detailed route, ECO_ROUNDS times, one by default; the top takes its
-changed nets' guides from a fresh global route), slew (nets whose far
+detailed route, ECO_ROUNDS times, one by default; the top's eco stage
+only renames the clock nets that share an instance's name, since a fresh
+global route would undo its clock balance), slew (nets whose far
 loads are over 290 ps on the extraction split by a buffer half way, and
 only they routed again, SLEW_ROUNDS times: three on the tile, one on
 the top), swap (setup and slew
@@ -352,7 +373,11 @@ of one name share their layout but for the implant layers), fix (the
 endpoints that still fail repaired by sizing and buffering on the
 extraction of the swapped database, and only the changed nets routed
 again; the tile, which passes sign-off without it, skips it), final, gds
-and views.
+and views. SLEW_SKIP = 1 or FIX_SKIP = 1 passes a database on through
+the slew or fix stage unchanged. A detailed route of the slew or fix
+stage that stops on DRT-1231 (a pin without an access point) starts
+again in a session of its own from the database as it was before its
+first try, with the named pins' nets unwired too.
 The top is not repaired on its global routes.
 
 `build/` may be a link to a folder elsewhere. Each flow stage is redone only
