@@ -44,8 +44,8 @@ Two causes were tested in scratch sessions on the same database:
   did; started and ended with no edit, no net's guides changed.
 - The retry in a session of its own, from the database as written
   before the first try and with ``net24828`` unwired too, read 41,783
-  violations after its first pass, then 4,485 and 3,198 (the slew
-  stage of the main build, still running at this record's commit).
+  violations after its first pass, then 4,485 and 3,198, and ended with
+  two after 52 passes (run 034).
 
 Commit d682d52 therefore starts every further try of a slew or fix
 stage's route in a session of its own (``flow/common/reroute.tcl``,

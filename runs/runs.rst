@@ -26,7 +26,9 @@ extraction of the detailed route (its overflow is that of the global
 route before the balance, whose incremental rounds report none). Row 033
 is the sign-off run on run 032's top after the threshold swaps, with the
 slew and fix stages skipped (DRC 0: the deck passed; the routing check
-found the one M2 spacing violation).
+found the one M2 spacing violation). Row 034 is the same top through the
+slew stage (routed again in a session of its own) and the swaps, judged
+by a partial sign-off run without DRC (DRC n/a).
 
 Run 020, a make rebuild of the top on commit f44ae82 and run 019's tile
 views, was stopped in its clock tree stage when its session ended; it
@@ -69,5 +71,6 @@ run level stage reached      WNS    TNS     hold   overflow DRC area um2 record
 031 top   global route       -260.5 -19348  -188.5 87       n/a n/a      029_top_new_rtl
 032 top   detailed route     -298.8 -28947  -79.2  87       n/a 108,819  032_top_clock_balance
 033 top   sign-off run       -31.8  -447    -79.2  87       0   108,819  033_top_swap_signoff
+034 top   sign-off (part)    -29.0  -29     -79.8  87       n/a 108,952  034_top_slew_reroute
 === ===== ================== ====== ======= ====== ======== === ======== =============================
 

@@ -43,7 +43,10 @@ tile 7's edge. DRC, LVS by connectivity, IR drop, power (74.5 mW in the
 top bench's workload), equivalence, the bench, coverage and mutants
 (28 of 30, 20 of 20) pass. Its crossings and levels failures were of
 the configuration and of the scratch build folder, and both pass on the
-same databases with commit 5eea9f2 (`--only crossings,levels`). The
+same databases with commit 5eea9f2 (`--only crossings,levels`). After it the slew stage ran on the
+same top (run 034, judged by a partial sign-off run without DRC): 653
+pins over the slew limit at SS, setup -29.0 ps at SS on one endpoint,
+hold unchanged. The
 previous whole run (run 023, first floorplan and RTL) missed setup by
 192.7 ps at SS over the band's repeater chains, after global routes
 that had overflowed in every run on that floorplan.
@@ -127,11 +130,14 @@ judged by the sign-off command after the threshold swaps (run 033):
   by them (-79.2 ps at FF) and waits for the fix stage.
 - The slew stage's detailed route on run 032 stopped on DRT-1231 and its
   retry in the same session did not converge (26,203 violations after
-  nine passes). A retry in a session of its own from the database as it
-  was before the first try converged (41,783, 4,485, 3,198 ... 8
-  violations), and the slew and fix stages now retry so (commit
-  d682d52). That slew stage, on the main build, was still routing at the
-  commit of this README.
+  nine passes). The slew and fix stages now retry in a session of their
+  own, from the database as it was before the first try (commit
+  d682d52), and so the slew stage's route ended after 52 passes with two
+  M2 spacing violations at tiles' edges (run 034, main build). After the
+  slew stage and the swaps, a partial sign-off run without DRC reads
+  setup -29.0 ps at SS on one endpoint, hold -79.8 ps at FF on 1,770
+  endpoints and 653 pins over the slew limit at SS (run 034). The fix
+  stage has not run on it.
 
 RTL freeze was declared at commit 3e23e46 (below); the RTL has since
 changed for review case R3-1, for the reset check's finding, for the
@@ -159,7 +165,11 @@ build folder to its eco stage on the flows of commits 91c72ee (to the
 clock tree), 5e1f7da (global route with the clock balance, detailed
 route) and c6bfc2b (eco), and on from there in a scratch copy on the
 flow of commit 640068e with the slew and fix stages skipped; the
-project's checks ran on the same databases. The floorplan check
+project's checks ran on the same databases. Run 034 is the same top in
+the main build folder through the slew stage (commit d682d52) and the
+swaps, with the fix stage skipped, judged by a partial sign-off run at
+commit be054fb (slack, clocks, electrical, routing, parasitics, corners,
+LVS and IR drop; no DRC), and by flat timing. The floorplan check
 measured the outline and the channels on run 027; run 033's die has the
 same area. Runs 008 and 015 are older tile runs whose figures no later change touched.
 The runs table (`runs/runs.rst`) lists every run.
@@ -168,8 +178,9 @@ The runs table (`runs/runs.rst`) lists every run.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup 30 ps, hold 8 ps | tile +30.1 ps setup at SS, +6.1 ps hold at FF (routed, sign-off extraction): met | 025 |
 | | | top -31.8 ps setup at SS (45 endpoints), hold -81.2 ps at SS, -78.3 ps at TT and -79.2 ps at FF (1,699 endpoints), no hold repair on the routes yet; flat timing with the tiles: the same, the tiles' own paths +30.9 ps setup at SS and +6.1 ps hold at FF | 033 |
+| | | top after the slew stage: -29.0 ps setup at SS (1 endpoint), hold -79.8 ps at FF (1,770 endpoints); flat timing -44.8 ps setup at SS, -79.8 ps hold at FF | 034 (partial sign-off run) |
 | slew | 320 ps | tile none over at SS, TT or FF: met | 025 |
-| | | top 1,188 pins over at SS, worst 768.9 ps, no slew repair on the routes yet | 033 |
+| | | top 653 pins over at SS, worst 743.0 ps, after one slew round (1,188 without it, run 033) | 034 (partial sign-off run) |
 | tile latency | at most 96 cycles, equal for every message | 63 cycles, spread 0 | 015 |
 | tile interval | 48 cycles | 48 cycles | 015 |
 | sweep time, 128 factors | 1,536 cycles | 1,536 cycles in the top bench's workload and hub20 runs; in the model 1,536 on every one of 5,000 draws of each workload recipe (`python3 model/workload.py --draws 5000`), commit dec17cb | dec17cb RTL |
@@ -183,7 +194,7 @@ The runs table (`runs/runs.rst`) lists every run.
 | static IR drop | 1% tile, 2% top | tile 0.24%; top 0.94% with ideal supplies on its M9 pins | 025, 033 |
 | routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 033 |
 | clock skew | sign-off's limits | tile port skew 44.4 ps at SS (limit 50 ps), clock slew 34.9 ps at TT (limit 60 ps) | 025 |
-| | | top port skew 52.8 ps at SS on 1 of 513 port registers (limit 50 ps), clock slew 126.8 ps at TT on 20 pins (limit 60 ps) | 033 |
+| | | top port skew 54.5 ps at SS on 1 of 513 port registers (limit 50 ps), clock slew 129.5 ps at TT on 20 pins (limit 60 ps); run 033: 52.8 and 126.8 ps | 034 (partial sign-off run) |
 | power | | tile 10.12 mW in the tile bench's run (run 025); top 74.5 mW in the top bench's run, each tile counted at 10.12 mW (run 033) | 025, 033 |
 | mutants | 26 of 30, 14 of 20 in control | tile 28/30 and 15/20 (30/30 and 15/20 with the bench of commit 9ef6f4b, scratch mutants check), top 28/30 and 20/20 | 025, 033 |
 | coverage | 90% of lines and branches | tile 99.73% and 99.72%, top 99.86% and 99.38% | 025, 033 |
@@ -208,14 +219,15 @@ level, is checked by CI on every commit.
 ## Open items and known weaknesses
 
 - The top is not signed off. Its last whole sign-off run (run 033) is on
-  the current RTL and floorplan, with the slew and fix stages skipped:
-  its slack, clocks, electrical and routing misses stand in
-  `signoff/pending`. Hold (-79.2 ps at FF on 1,699 endpoints) and slew
-  (1,188 pins) wait for those stages; the worst hold paths end in the
+  the current RTL and floorplan, with the slew and fix stages skipped,
+  and run 034 added the slew stage (partial sign-off run): their slack,
+  clocks, electrical and routing misses stand in `signoff/pending`. Hold
+  (-79.8 ps at FF on 1,770 endpoints) waits for the fix stage, and 653
+  pins over the slew limit for a further slew round or the fix stage; the worst hold paths end in the
   band behind the record unit's first slot gate, whose leaf buffer takes
   113.7 ps on its routed net, and the clock units still spread inside by
-  up to about 118 ps on the routes. The M2 spacing violation at tile 7's
-  edge has no repair yet.
+  up to about 118 ps on the routes. The two M2 spacing violations at the
+  east tile column's west edge (tiles 1 and 7) have no repair yet.
 - Run 033's sign-off run was made in a scratch build folder holding a
   copy of the main build's databases to the eco stage, since the main
   build's slew stage was routing at the time; the command's levels check
