@@ -106,5 +106,19 @@ was not compared arc by arc), and hold at -82.0 ps at SS and -79.8 ps
 at FF (-25.4 ns in all). Hold, port skew and clock slew
 are as in run 033: no stage of this run repairs them.
 
-Not done in this run: the fix stage (hold repair), DRC and the rest of
-a whole sign-off run, and a second slew round.
+The fix stage was then started on this build (``make top-fix
+THREADS=8``). Its repair, which times the nets that it changes on
+placement estimates, found 3,435 hold endpoints under the 10 ps margin
+and inserted 2,713 hold buffers, resized one cell for setup and split or
+resized 316 nets for slew, and read (``build/gbp_top/fix/summary.txt``)::
+
+  repaired slow  setup worst     35.6 ps  total        0.0 ps  hold worst     10.0 ps
+  repaired fast  setup worst    217.6 ps  total        0.0 ps  hold worst     10.0 ps
+  repaired electrical violations 204 (slew and capacitance, both corners)
+  cells new, resized or moved 6865; nets changed 12503
+
+Its route of the 12,503 changed nets was stopped before it finished,
+so nothing of it is in this record's figures.
+
+Not done in this run: the fix stage's route, DRC and the rest of a whole
+sign-off run, and a second slew round.

@@ -222,7 +222,9 @@ level, is checked by CI on every commit.
   the current RTL and floorplan, with the slew and fix stages skipped,
   and run 034 added the slew stage (partial sign-off run): their slack,
   clocks, electrical and routing misses stand in `signoff/pending`. Hold
-  (-79.8 ps at FF on 1,770 endpoints) waits for the fix stage, and 653
+  (-79.8 ps at FF on 1,770 endpoints) waits for the fix stage, whose
+  repair on run 034 inserted 2,713 hold buffers before its route was
+  stopped unfinished (run 034's record), and 653
   pins over the slew limit for a further slew round or the fix stage; the worst hold paths end in the
   band behind the record unit's first slot gate, whose leaf buffer takes
   113.7 ps on its routed net, and the clock units still spread inside by
