@@ -23,6 +23,17 @@ read_parasitics $::env(STAGE_DIR)/routed.spef
 file delete $::env(STAGE_DIR)/summary.txt
 route_summary routed
 
+# CLOCK TREE REPAIR
+# Where TREE_REPAIR is 1, registers left on branch nets and leaf buffers far
+# from their registers are mended first (flow/common/tree.tcl), so that
+# the repair below times the new clock arrivals; their nets are routed
+# again with the repair's.
+set tree_nets [dict create]
+if {$::env(TREE_REPAIR) eq "1"} {
+  source flow/common/tree.tcl
+  set tree_nets [tree_repair]
+}
+
 # The threshold swap's cells stay allowed (the top's SLVT).
 if {$::env(SWAP_CELLS) ne ""} {
   unset_dont_use [get_lib_cells $::env(SWAP_CELLS)]
@@ -53,10 +64,6 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Setup first, then hold, which keeps the setup slack that it finds.
-foreach {layer adjustment} $::env(INCREMENTAL_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
@@ -108,16 +115,30 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
+dict for {name net} $tree_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set dirty $name $net
+  }
+}
 set handle [open $::env(STAGE_DIR)/summary.txt a]
 puts $handle [format "cells new, resized or moved %d; nets changed %d" $changed_cells [dict size $dirty]]
 close $handle
 
 # ROUTE
-# The changed nets get new guides and lose their wires; every other net
-# keeps its wires. The top's global route overflows (578 edges in run
-# 022's eco stage), so the incremental route ends with congestion too and
-# leaves it to the detailed router, as the global-route stage does.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+# The changed nets lose their wires and every other net keeps its own. The
+# guides come from a global route of the whole design with the global
+# route stage's settings, which ends with congestion as that stage does
+# and leaves it to the detailed router. An incremental global route of
+# the changed nets had run 35 minutes (router default of 50 congestion
+# iterations) and again over 45 minutes (10 iterations) on run 034's top
+# with 12,503 changed nets without ending; the whole top's global route
+# takes about 28 minutes. The other nets keep their wires and get new
+# guides.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+  -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -129,4 +150,7 @@ dict for {name net} $dirty {
 write_db $::env(STAGE_DIR)/reroute.odb
 if {[route_changed fix.odb]} {
   route_result
+  if {$::env(TREE_REPAIR) eq "1"} {
+    tree_watch rerouted
+  }
 }

@@ -23,7 +23,7 @@ PYTHON_OPENROAD := openroad -python -exit
 
 export TMPDIR := /tmp
 export LEVEL THREADS PLATFORM_DIR SDC FLOW_SDC RTL_FILES PDN_SCRIPT
-export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(SLEW_VARS) $(SWAP_VARS) $(FIX_VARS) $(FINAL_VARS) $(COMMON_VARS)
+export $(SYNTH_VARS) $(SCAN_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(GPL_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(SLEW_VARS) $(SWAP_VARS) $(FIX_VARS) $(TREE_VARS) $(FINAL_VARS) $(COMMON_VARS)
 
 # A stage's stamp holds the hash of its settings and inputs. A stage first
 # removes its old output, so that a failed run leaves none behind.
@@ -214,10 +214,14 @@ $(OUT)/swap/swap.odb: $(OUT)/swap/inputs.sha
 # LAST REPAIR ON EXTRACTED WIRES
 # The endpoints that still fail after the swaps are repaired by sizing and
 # buffering, and only the changed nets are routed again. A level may set
-# FIX_SKIP = 1 to pass the swapped database on unchanged.
+# FIX_SKIP = 1 to pass the swapped database on unchanged, and TREE_REPAIR
+# = 1 (with its TREE_VARS) to mend the clock tree's leaves first
+# (flow/common/tree.tcl).
+TREE_REPAIR ?= 0
+export TREE_REPAIR
 fix: $(OUT)/fix/fix.odb
 $(OUT)/fix/inputs.sha: $(OUT)/swap/swap.odb FORCE
-	@$(call stamp,$(FIX_VARS) $(SWAP_VARS) $(ROUTE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/fix.tcl flow/common/route_changed.tcl flow/common/reroute.tcl $(MACRO_FILES)
+	@$(call stamp,$(FIX_VARS) $(SWAP_VARS) $(ROUTE_VARS) TREE_REPAIR $(TREE_VARS) CLOCK_LAYERS $(COMMON_VARS)) $< $(SDC) $(FLOW_SDC) $(COMMON_INPUTS) flow/common/extract.tcl flow/common/fix.tcl flow/common/tree.tcl flow/common/route_changed.tcl flow/common/reroute.tcl $(MACRO_FILES)
 $(OUT)/fix/fix.odb: $(OUT)/fix/inputs.sha
 	rm -f $@ $(@D)/routed.spef
 	if [ "$(FIX_SKIP)" = 1 ]; then \

@@ -204,6 +204,22 @@ FIX_SLEW_MARGIN := 0
 FIX_SETUP_MARGIN := 20
 FIX_HOLD_MARGIN := 10
 
+# CLOCK TREE REPAIR IN THE FIX STAGE
+# Ahead of its repair, the fix stage moves a register that the tree
+# builder left on a branch net within TREE_SINK_REACH um of one of that
+# branch's leaf buffers to that leaf, and a leaf buffer more than
+# TREE_DRIVER_REACH um (Manhattan) from the centre of its registers to it
+# (flow/common/tree.tcl). On run 034's top the reach of 10 um takes five
+# registers to leaves 1.1 to 3.7 um away. The two leaf buffers of the
+# collector's sum clocks whose registers broke the clock slew limit stood
+# 58.7 and 63.4 um from their registers' centres; the next stood 40.8 um
+# away (a port register leaf with no pin over the limit), and port
+# registers' leaves stay where the tree builder balanced them.
+TREE_REPAIR := 1
+TREE_VARS := TREE_SINK_REACH TREE_DRIVER_REACH
+TREE_SINK_REACH := 10
+TREE_DRIVER_REACH := 45
+
 # FILL
 # Each threshold flavour has its own implant layer, so fill and decaps
 # come in all three flavours.
