@@ -386,13 +386,12 @@ move no cell and change no wire, since the kit's LVT, RVT and SLVT cells
 of one name share their layout but for the implant layers), fix (the
 endpoints that still fail repaired by sizing and buffering on the
 extraction of the swapped database, and only the changed nets routed
-again; the tile, which passes sign-off without it, skips it), tree (on
-the top only: registers that the tree builder left on a branch net take
-the nearest leaf of that branch, and leaf buffers far from their
-registers move to them, and only the changed nets are routed again),
-final, gds and views. SLEW_SKIP = 1 or FIX_SKIP = 1 passes a database on
-through the slew or fix stage unchanged. A detailed route of the slew,
-fix or tree stage that stops on DRT-1231 (a pin without an access point) starts
+again; on the top it first moves registers that the tree builder left
+on a branch net to the nearest leaf of that branch, and leaf buffers far
+from their registers to them; the tile, which passes sign-off without
+the stage, skips it), final, gds and views. SLEW_SKIP = 1 or FIX_SKIP =
+1 passes a database on through the slew or fix stage unchanged. A
+detailed route of the slew or fix stage that stops on DRT-1231 (a pin without an access point) starts
 again in a session of its own from the database as it was before its
 first try, with the named pins' nets unwired too.
 The top is not repaired on its global routes.
