@@ -32,6 +32,11 @@ set tree_nets [dict create]
 if {$::env(TREE_REPAIR) eq "1"} {
   source flow/common/tree.tcl
   set tree_nets [tree_repair]
+  # The edits leave the parasitics' state inconsistent for the resizer
+  # (EST-0104 at repair_design), so the estimate and the extraction are
+  # read again; the changed nets keep the extraction's old values.
+  estimate_parasitics -placement
+  read_parasitics $::env(STAGE_DIR)/routed.spef
 }
 
 # The threshold swap's cells stay allowed (the top's SLVT).
