@@ -23,6 +23,12 @@ read_parasitics $::env(STAGE_DIR)/routed.spef
 file delete $::env(STAGE_DIR)/summary.txt
 route_summary routed
 
+# The incremental global route follows every change from here on.
+foreach {layer adjustment} $::env(INCREMENTAL_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # CLOCK TREE REPAIR
 # Where TREE_REPAIR is 1, registers left on branch nets and leaf buffers far
 # from their registers are mended first (flow/common/tree.tcl), so that
@@ -130,19 +136,18 @@ puts $handle [format "cells new, resized or moved %d; nets changed %d" $changed_
 close $handle
 
 # ROUTE
-# The changed nets lose their wires and every other net keeps its own. The
-# guides come from a global route of the whole design with the global
-# route stage's settings, which ends with congestion as that stage does
-# and leaves it to the detailed router. An incremental global route of
-# the changed nets had run 35 minutes (router default of 50 congestion
-# iterations) and again over 45 minutes (10 iterations) on run 034's top
-# with 12,503 changed nets without ending; the whole top's global route
-# takes about 28 minutes. The other nets keep their wires and get new
-# guides.
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+# The changed nets get new guides and lose their wires; every other net
+# keeps its wires. The top's global route overflows (87 tracks in run
+# 032's global-route stage), so the incremental route ends with
+# congestion too and leaves it to the detailed router, as the global-route
+# stage does, after that stage's CONGESTION_ITERATIONS (the router's
+# default is 50). On run 034's top with 12,503 changed nets it had not
+# ended after 35 minutes at 50 iterations nor after 45 at 10. A global
+# route of the whole design in its place ended in 2 minutes but
+# overflowed 4,671 tracks, 3,760 of them horizontal over the east tiles,
+# and the detailed route of its guides began at 54,767 violations (run
+# 035).
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) \
   -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 dict for {name net} $dirty {
   set wire [$net getWire]

@@ -15,6 +15,7 @@ FLOP = (70, 110, 170)
 LOGIC = (170, 170, 170)
 SLVT = (210, 120, 40)
 CLOCK = (40, 150, 70)
+MARK = (200, 30, 160)
 
 
 def colour_of(master):
@@ -42,6 +43,12 @@ def write_png(path, width, height, pixels):
 
 database_path, image_path = sys.argv[1], sys.argv[2]
 width = int(os.environ.get('PICTURE_WIDTH', '800'))
+# PICTURE_MARK names a file of instance names, one a line, which are drawn
+# in the mark colour over the rest.
+mark = None
+if os.environ.get('PICTURE_MARK'):
+    with open(os.environ['PICTURE_MARK']) as names:
+        mark = {line.strip() for line in names if line.strip()}
 
 tech = Tech()
 design = Design(tech)
@@ -73,6 +80,12 @@ for instance in block.getInsts():
         fill(instance.getBBox(), MACRO)
     elif master.getType() == 'CORE':
         fill(instance.getBBox(), colour_of(master))
+marked = 0
+if mark:
+    for instance in block.getInsts():
+        if instance.getName() in mark:
+            fill(instance.getBBox(), MARK)
+            marked += 1
 for terminal in block.getBTerms():
     if terminal.getSigType() in ('POWER', 'GROUND'):
         continue
@@ -82,3 +95,5 @@ for terminal in block.getBTerms():
 
 write_png(image_path, width, height, pixels)
 print('wrote %s, %d x %d pixels' % (image_path, width, height))
+if mark:
+    print('marked %d of the %d cells named in %s' % (marked, len(mark), os.environ['PICTURE_MARK']))
