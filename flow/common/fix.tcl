@@ -144,9 +144,8 @@ close $handle
 # default is 50). On run 034's top with 12,503 changed nets it had not
 # ended after 35 minutes at 50 iterations nor after 45 at 10. A global
 # route of the whole design in its place ended in 2 minutes but
-# overflowed 4,671 tracks, 3,760 of them horizontal over the east tiles,
-# and the detailed route of its guides began at 54,767 violations (run
-# 035).
+# overflowed 4,671 tracks, 3,991 of them in the east tile column, and the
+# detailed route of its guides began at 54,767 violations (run 035).
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) \
   -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 dict for {name net} $dirty {

@@ -46,7 +46,10 @@ the configuration and of the scratch build folder, and both pass on the
 same databases with commit 5eea9f2 (`--only crossings,levels`). After it the slew stage ran on the
 same top (run 034, judged by a partial sign-off run without DRC): 653
 pins over the slew limit at SS, setup -29.0 ps at SS on one endpoint,
-hold unchanged. The
+hold unchanged. The fix stage's repair then read setup +35.6 ps and
+hold +10.0 ps on placement estimates with 6,692 hold buffer cells, but
+the route of its 12,514 changed nets did not end in this session (run
+035), so no later stage or sign-off run exists for it. The
 previous whole run (run 023, first floorplan and RTL) missed setup by
 192.7 ps at SS over the band's repeater chains, after global routes
 that had overflowed in every run on that floorplan.
@@ -136,8 +139,23 @@ judged by the sign-off command after the threshold swaps (run 033):
   M2 spacing violations at tiles' edges (run 034, main build). After the
   slew stage and the swaps, a partial sign-off run without DRC reads
   setup -29.0 ps at SS on one endpoint, hold -79.8 ps at FF on 1,770
-  endpoints and 653 pins over the slew limit at SS (run 034). The fix
-  stage has not run on it.
+  endpoints and 653 pins over the slew limit at SS (run 034).
+- The fix stage now first mends two faults of the tree builder's leaves
+  (flow/common/tree.tcl): registers left on a branch net beside the leaf
+  buffers, one buffer level short (bel_data[2], the port skew miss), and
+  leaf buffers left by their clock gate far from their registers (the
+  collector's sum clocks, the clock slew miss). In a scratch trial on run
+  034's database the 20 pins over the clock slew limit read at most
+  46.8 ps at SS and bel_data[2] arrives within 1 ps of its neighbours,
+  on the flow's extraction (run 035; no sign-off run). The stage's
+  repair on run 034 added 6,692 hold buffer cells for 3,434 endpoints,
+  mostly in the band's southern half and at the mouths, and changed
+  12,514 nets; their incremental global route ran 35 and 47 minutes
+  without ending, and a whole-design global route in its place
+  overflowed 4,671 tracks (87 in the global-route stage), whose detailed
+  route read 23,025 violations after two passes and stopped twice on
+  DRT-1231 (run 035). The stage is back on the incremental route, with
+  10 congestion iterations, which has not yet run to its end.
 
 RTL freeze was declared at commit 3e23e46 (below); the RTL has since
 changed for review case R3-1, for the reset check's finding, for the
@@ -169,7 +187,9 @@ project's checks ran on the same databases. Run 034 is the same top in
 the main build folder through the slew stage (commit d682d52) and the
 swaps, with the fix stage skipped, judged by a partial sign-off run at
 commit be054fb (slack, clocks, electrical, routing, parasitics, corners,
-LVS and IR drop; no DRC), and by flat timing. The floorplan check
+LVS and IR drop; no DRC), and by flat timing. Run 035 is the fix stage
+on run 034's top, whose route did not end, and a scratch trial of its
+clock tree repair. The floorplan check
 measured the outline and the channels on run 027; run 033's die has the
 same area. Runs 008 and 015 are older tile runs whose figures no later change touched.
 The runs table (`runs/runs.rst`) lists every run.
@@ -195,6 +215,7 @@ The runs table (`runs/runs.rst`) lists every run.
 | routing layers | tile M1 to M5, top M1 to M7 | tile M2 to M5; top M2 to M7, no signal wire on M8 or M9 | 008, 033 |
 | clock skew | sign-off's limits | tile port skew 44.4 ps at SS (limit 50 ps), clock slew 34.9 ps at TT (limit 60 ps) | 025 |
 | | | top port skew 54.5 ps at SS on 1 of 513 port registers (limit 50 ps), clock slew 129.5 ps at TT on 20 pins (limit 60 ps); run 033: 52.8 and 126.8 ps | 034 (partial sign-off run) |
+| | | top after the fix stage's clock tree repair, scratch trial: those 20 pins at most 46.8 ps at SS, bel_data[2] within 1 ps of its neighbours, on the flow's extraction; not judged by the sign-off command | 035 (trial) |
 | power | | tile 10.12 mW in the tile bench's run (run 025); top 74.5 mW in the top bench's run, each tile counted at 10.12 mW (run 033) | 025, 033 |
 | mutants | 26 of 30, 14 of 20 in control | tile 28/30 and 15/20 (30/30 and 15/20 with the bench of commit 9ef6f4b, scratch mutants check), top 28/30 and 20/20 | 025, 033 |
 | coverage | 90% of lines and branches | tile 99.73% and 99.72%, top 99.86% and 99.38% | 025, 033 |
@@ -223,13 +244,27 @@ level, is checked by CI on every commit.
   and run 034 added the slew stage (partial sign-off run): their slack,
   clocks, electrical and routing misses stand in `signoff/pending`. Hold
   (-79.8 ps at FF on 1,770 endpoints) waits for the fix stage, whose
-  repair on run 034 inserted 2,713 hold buffers before its route was
-  stopped unfinished (run 034's record), and 653
-  pins over the slew limit for a further slew round or the fix stage; the worst hold paths end in the
-  band behind the record unit's first slot gate, whose leaf buffer takes
-  113.7 ps on its routed net, and the clock units still spread inside by
-  up to about 118 ps on the routes. The two M2 spacing violations at the
-  east tile column's west edge (tiles 1 and 7) have no repair yet.
+  repair adds 6,692 hold buffer cells and changes 12,514 nets, more than
+  its route has handled (run 035: the incremental global route did not
+  end, and a whole-design one overflowed 4,671 tracks); the slew stage's
+  route of 1,124 split nets converged. The hold misses come mostly from
+  the clock: the worst end in the band behind the record unit's first
+  slot gate, whose leaf buffer takes 113.7 ps on its routed net, and the
+  clock units spread inside by up to about 118 ps on the routes, so a
+  repair at the tree would leave the fix stage far fewer nets. 653 pins
+  over the slew limit wait for a further slew round or the fix stage.
+- The two M2 spacing violations at the east tile column's west edge
+  (tiles 1 and 7) come from the column's track phase: an M3 track runs
+  27 nm from the tiles' obstruction there, and a via down to M2 on it
+  comes 13 nm from it (run 035's record). The east column on a multiple
+  of 144 nm from the west column (x 273.408 um in place of 273.456 um)
+  would take the west column's phase; that needs the top's floorplan
+  again and has not been run.
+- The slew, fix and trial routes on the top stop with DRT-1231 on scan
+  enable pins of unchanged flops (`u_feeder1.result_data[88]` and
+  `[90]`, `bus_data[500]`), 10 to 40 minutes into their first or third
+  pass, each time, so each such route takes at least one further session
+  (flow/common/reroute.tcl). The cause has not been traced.
 - Run 033's sign-off run was made in a scratch build folder holding a
   copy of the main build's databases to the eco stage, since the main
   build's slew stage was routing at the time; the command's levels check
