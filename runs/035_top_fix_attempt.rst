@@ -86,16 +86,23 @@ pass (29,629 violations at 60% of it). The first further try in a session
 of its own (``reroute_1.log``, 2,574 s) read 54,767 violations after its
 first pass and 23,025 after its second, and stopped with DRT-1231 on
 ``bus_data[500]``'s scan enable pin in its third. The second try
-(``reroute_2.log``, both pins' nets unwired) read 54,777 after its first
-pass; it was stopped when this record was written, so the stage has no
-output and the final, GDS and view stages did not run. The slew stage's
+(``reroute_2.log``, both pins' nets unwired) read 54,777, 22,835, 19,606
+and 16,198 violations after its first four passes (88 minutes) and was
+stopped in its fifth, so the stage has no output and the final, GDS and
+view stages did not run. The slew stage's
 route of run 034 (1,124 split nets, incremental global route) began at
 41,783 and read 4,485 after its second pass.
 
 The fix stage now goes back to the incremental global route, started
 before the tree repair so that it follows the repair's changes too, with
-the global-route stage's 10 congestion iterations (commit f418ebb). That
-form has not run to its end on the top.
+the global-route stage's 10 congestion iterations (commit f418ebb). A
+scratch run of that form with 2 congestion iterations (``make -f`` on
+the stages with ``CONGESTION_ITERATIONS=2``, a scratch stage folder, 6
+threads) made the same seven tree edits, ran the repair without
+EST-0104 to the same figures (6,863 cells, 12,514 nets) and was still in
+FastRoute's maze routing under ``updateDirtyRoutes`` 38 minutes into the
+incremental route when it was stopped: the congestion iterations do not
+bound that route at this number of changed nets.
 
 Trial of the clock tree repair
 ------------------------------

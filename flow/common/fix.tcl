@@ -142,7 +142,8 @@ close $handle
 # congestion too and leaves it to the detailed router, as the global-route
 # stage does, after that stage's CONGESTION_ITERATIONS (the router's
 # default is 50). On run 034's top with 12,503 changed nets it had not
-# ended after 35 minutes at 50 iterations nor after 45 at 10. A global
+# ended after 35 minutes at 50 iterations nor after 45 at 10, nor with
+# 12,514 after 38 at 2, so the iterations do not bound it there. A global
 # route of the whole design in its place ended in 2 minutes but
 # overflowed 4,671 tracks, 3,991 of them in the east tile column, and the
 # detailed route of its guides began at 54,767 violations (run 035).

@@ -155,7 +155,8 @@ judged by the sign-off command after the threshold swaps (run 033):
   overflowed 4,671 tracks (87 in the global-route stage), whose detailed
   route read 23,025 violations after two passes and stopped twice on
   DRT-1231 (run 035). The stage is back on the incremental route, with
-  10 congestion iterations, which has not yet run to its end.
+  10 congestion iterations; a scratch run with 2 had not ended after 38
+  minutes either, so the iterations do not bound it at that size.
 
 RTL freeze was declared at commit 3e23e46 (below); the RTL has since
 changed for review case R3-1, for the reset check's finding, for the
@@ -246,7 +247,9 @@ level, is checked by CI on every commit.
   (-79.8 ps at FF on 1,770 endpoints) waits for the fix stage, whose
   repair adds 6,692 hold buffer cells and changes 12,514 nets, more than
   its route has handled (run 035: the incremental global route did not
-  end, and a whole-design one overflowed 4,671 tracks); the slew stage's
+  end at 50, 10 or 2 congestion iterations, and a whole-design one
+  overflowed 4,671 tracks, whose detailed route read 16,198 violations
+  after four passes of its second further try); the slew stage's
   route of 1,124 split nets converged. The hold misses come mostly from
   the clock: the worst end in the band behind the record unit's first
   slot gate, whose leaf buffer takes 113.7 ps on its routed net, and the
