@@ -48,8 +48,8 @@ same top (run 034, judged by a partial sign-off run without DRC): 653
 pins over the slew limit at SS, setup -29.0 ps at SS on one endpoint,
 hold unchanged. The fix stage's repair then read setup +35.6 ps and
 hold +10.0 ps on placement estimates with 6,692 hold buffer cells, but
-the route of its 12,514 changed nets did not end in this session (run
-035), so no later stage or sign-off run exists for it. The
+the route of its 12,514 changed nets has not ended (run 035), so no
+later stage or sign-off run exists for it. The
 previous whole run (run 023, first floorplan and RTL) missed setup by
 192.7 ps at SS over the band's repeater chains, after global routes
 that had overflowed in every run on that floorplan.
@@ -266,8 +266,8 @@ level, is checked by CI on every commit.
 - The slew, fix and trial routes on the top stop with DRT-1231 on scan
   enable pins of unchanged flops (`u_feeder1.result_data[88]` and
   `[90]`, `bus_data[500]`), 10 to 40 minutes into their first or third
-  pass, each time, so each such route takes at least one further session
-  (flow/common/reroute.tcl). The cause has not been traced.
+  pass, each time, so each such route takes at least one further try in
+  an OpenROAD session of its own (flow/common/reroute.tcl). The cause has not been traced.
 - Run 033's sign-off run was made in a scratch build folder holding a
   copy of the main build's databases to the eco stage, since the main
   build's slew stage was routing at the time; the command's levels check
